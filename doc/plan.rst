@@ -1,0 +1,721 @@
+=====================
+Jerez-BIS design plan
+=====================
+
+Jerez-BIS is the band-interleaving splitter engine of a wideband arbitrary-waveform generator. The generator carries
+sixteen engines, and each one takes one in sixteen of the 128-sample overlap-save blocks of the 13.2 GS/s complex
+stream. The engine transforms the block with a 128-point FFT, cuts two windows of 64 bins out of the spectrum (one for
+each DAC path), combines each window bin with its mirror image and with the same pair in the other window, and sends the
+64 results of each window to its DAC-side block. It runs at 1.1 GHz and is closed as one flat block on ASAP7 with seven
+SRAMs.
+
+This document is the specification. The ports and registers, and the outcome wherever two requests meet, are given in
+the interface document (Jerez-BIS interface). The reference model (``model/jerez_model.py``) implements the arithmetic
+below bit for bit.
+
+Data flow
+=========
+
+A block enters in 128 cycles, one sample a cycle, and leaves as 64 bins on each of the two output streams. Nothing in
+the datapath stalls. Flow control acts only where a block or a group starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Unit
+     - Modules
+     - Storage
+   * - Ingest and ring
+     - ``jerez_ingest``, ``jerez_ring_ram``
+     - ring, ``fakeregfile_128x64``
+   * - FFT
+     - ``jerez_fft`` and its stage modules
+     - delay lines, 63 words of 32 bits
+   * - Spectrum store
+     - ``jerez_spectrum``, four ``jerez_spectrum_ram``
+     - banks B0 to B3, ``fakeregfile_64x64``
+   * - Group scheduler
+     - ``jerez_scheduler``
+     - credit counters
+   * - Bin crossbar
+     - ``jerez_crossbar``
+     - read registers R0 to R3, lane operands
+   * - MAC lanes
+     - four ``jerez_mac_lane``, ``jerez_lane_sum``
+     - pipeline registers
+   * - Coefficient store
+     - ``jerez_coef``, two ``jerez_coef_ram``
+     - banks C0 and C1, ``fakeram7_64x256``
+   * - Output formatting
+     - two ``jerez_output``
+     - 16-entry FIFO and port register each
+   * - APB slave and crossing
+     - ``jerez_apb``, ``jerez_handshake``, ``jerez_sync``, ``jerez_reset_sync``
+     - registers, 192-bit staging word
+   * - Clock gates
+     - ``jerez_clock_gate``
+     -
+
+SRAMs, clock gates and synchronizers are reached only through their wrappers, so each kit cell appears in one file.
+
+Number formats
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Input sample
+     - 12-bit I and Q, two's complement
+     - ``in_data`` holds I in bits 23:12 and Q in bits 11:0
+   * - FFT data
+     - 16-bit I and Q
+     - the sample is sign-extended into bits 14:3
+   * - Twiddle
+     - 14-bit I and Q, Q1.13
+     - 1.0 has no code, so index 0 bypasses the multiplier
+   * - Bin in a bank or lane
+     - 32 bits, {im[15:0], re[15:0]}
+     -
+   * - Coefficient tap
+     - 24 bits, I in 23:12, Q in 11:0, Q1.11
+     -
+   * - Output bin
+     - 32 bits, {Q[15:0], I[15:0]}
+     - rounded half up and saturated
+
+FFT
+===
+
+Ring
+----
+
+The ring is a 128 x 64 register file with one read and one write port. Address bit 6 selects one of two halves, one
+block each. Word n of a half holds the pair (x[n], x[n+64]), in bits 23:0 and 55:32. Sample j of a block is written to
+word j mod 64 through the write mask of its half-word, so the ring takes one write a cycle. The FFT reads word n twice,
+at cycle n of pass 1 for the sum and at cycle 64+n of pass 2 for the difference. A half can take the block after next
+once pass 2 over it has begun, because word n is then rewritten no earlier than the cycle after its last read. A read
+and a write therefore do not meet on one word in one cycle.
+
+Arithmetic
+----------
+
+The FFT is a radix-2\ :sup:`2` single-path delay feedback pipeline, decimation in frequency, with natural-order input
+and bit-reversed output. Input sample n of a block (n = 0 to 127 in arrival order) becomes::
+
+    re = sign_extend(I) << 3
+    im = sign_extend(Q) << 3
+
+Each butterfly halves both outputs and rounds half up on the 17-bit sum or difference, and the -j rotation swaps the
+components::
+
+    h(v)          = (v + 1) >>> 1
+    bf(a, b)      = (h(a + b), h(a - b))
+    -j (re, im)   = (im, -re)
+
+A twiddle W_N^e is (round(8192 cos(2 pi e / N)), round(-8192 sin(2 pi e / N))), where round(x) = floor(x + 0.5). The
+product with (xr, xi) is::
+
+    re = (xr * wr - xi * wi + 4096) >>> 13
+    im = (xr * wi + xi * wr + 4096) >>> 13
+
+A twiddle with e = 0 leaves the value unchanged. The whole transform, written over an array x[0..127], is:
+
+1. For N = 128, 32 and 8 in turn, and for each sub-block of N values starting at b:
+
+   a. butterfly (x[b+i], x[b+i+N/2]) for i = 0 to N/2-1, then rotate x[b+i] by -j for i = 3N/4 to N-1,
+   b. butterfly (x[b+h+i], x[b+h+i+N/4]) for h = 0 and N/2 and i = 0 to N/4-1,
+   c. multiply x[b+qN/4+n] by W_N^e with e = n * [0, 2, 1, 3][q], for quarter q = 0 to 3 and n = 0 to N/4-1.
+
+2. Butterfly (x[i], x[i+1]) for each even i.
+
+Output position i (0 to 127, in time order) then holds frequency bin k = bitrev7(i), and X[k] is close to FFT(x)[k]/128.
+The model's self-test finds a largest error of 2.65 LSB against a floating-point FFT over 59 blocks.
+
+The pipeline maps this onto seven stages, and the index of a value within its block is its stream cycle count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Stage
+     - Operation
+     - Implementation
+   * - 1
+     - butterfly N = 128, -j for the last quarter
+     - fed from the ring, pass 1 sums, pass 2 differences with -j for n of 32 or more
+   * - 2
+     - butterfly distance 32, W128 twiddle
+     - delay line of 32 words, full twiddle multiplier
+   * - 3
+     - butterfly distance 16, -j
+     - delay line of 16 words
+   * - 4
+     - butterfly distance 8, W32 twiddle
+     - delay line of 8 words, full twiddle multiplier
+   * - 5
+     - butterfly distance 4, -j
+     - shift register
+   * - 6
+     - butterfly distance 2, W8 twiddle
+     - shift register, constant multiplier by 5793 (1/sqrt 2)
+   * - 7
+     - butterfly distance 1
+     - shift register
+
+Delay lines of 8 words or more are addressed register files with a clock gate on each word, so only the word written
+is clocked. The twiddle multipliers are pipelined. When the index is 0, the multiplier is bypassed and its input
+registers hold, which saves power in about a quarter of the cycles.
+
+Word growth
+-----------
+
+A halving butterfly and a rotation do not increase the modulus, so no component can exceed the modulus of the largest
+input, sqrt 2 x 2048 x 8 = 23,170, plus the rounding of the steps before it. The guard bit (the sample in bits 14:3
+rather than 15:4) is therefore what keeps the twiddle products inside 16 bits. Without it, input (2047, 2047) at n = 16
+and its partners reaches (32752, 32752) after stage 2, and the product with W128^16 = (5793, -5793) gives 46,321 in the
+real part. The model raises an error on any intermediate value outside 16 bits. For each step of the transform it also
+finds the full-scale input that drives one value to its largest magnitude, and the largest value reached over those
+inputs is 23,166.
+
+Windows and images
+==================
+
+Sub-band s has a window of 64 consecutive input bins that starts at bin OFFSET_s, modulo 128. Input bin k has window
+index u = (k - OFFSET_s) mod 128 and belongs to the window when u is below 64, so the window bin is
+X_s[u] = X[(u + OFFSET_s) mod 128]. The offset performs the downshift. The image of window bin u is
+u' = (64 - u) mod 64, so bins 0 and 32 are their own images. The two windows may overlap or coincide.
+
+For example, with OFFSET_0 = 120, window bin 0 is input bin 120, window bin 8 is input bin 0, and window bin 63 is
+input bin 55. The image of window bin 5 is window bin 59.
+
+Spectrum store
+==============
+
+Each window is stored once, split into halves. Bank B0 holds window bins 0 to 31 of sub-band 0 and B1 its bins 32 to
+63. B2 and B3 do the same for sub-band 1. A bank word holds window bins 2w and 2w+1 as two 32-bit half-words (even bin
+in bits 31:0). One spectrum is 16 words, so each 64-word bank holds four buffers, selected by address bits 5:4::
+
+    address   = {buffer[1:0], (u mod 32) >> 1}
+    half-word = u & 1
+
+Each FFT output bin is written, in the cycle it leaves the FFT, into the bank of each enabled window that holds it.
+The offsets, enables, ranges and coefficient bank select are sampled once per block at the FFT start and are stored
+with the buffer, so they travel with the block.
+
+Buffer lifetime
+---------------
+
+The FFT emits bins in bit-reversed order, and any window holds bin 63 or bin 127, which leave in the last two output
+cycles. A spectrum can therefore be read only once it is complete. With the FFT start at cycle S and an FFT latency of
+L cycles, the last bin is written at S + L + 127. The group reader can begin at S + L + 128, takes 32 groups of four
+cycles, and issues the last group read at S + L + 252, so the buffer is released at about S + L + 253. The FFT latency
+L is 81 cycles in the RTL, so a buffer lives about 334 cycles, or 2.6 block periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Buffers per bank
+     - Buffer reused after
+     - Slack at one block per 128 cycles
+   * - 2
+     - 256 cycles
+     - -78 cycles (a block every 167 cycles, 77% of the rate)
+   * - 3
+     - 384 cycles
+     - 50 cycles
+   * - 4
+     - 512 cycles
+     - 178 cycles
+
+Three buffers in rotation carry the full rate, and the fourth absorbs back-pressure from the outputs. A buffer is
+allocated at the FFT start, becomes readable when its last bin is written, and is released after its last group read.
+The FFT starts a block only when a buffer is free, so bank writes and bank reads do not meet on one buffer.
+
+Groups, crossbar and lanes
+==========================
+
+The 32 groups are read in order g = 0 to 31. Group g holds window bins u = g and u' = 64 - g, and group 0 holds the self
+images u = 0 and u' = 32. Since u and u' have the same parity, one read of all four banks fetches a group (B0 and B2 at
+u, B1 and B3 at u'), and the half-word is chosen as the 32-bit read registers load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Read register
+     - Bank
+     - Holds
+   * - R0
+     - B0
+     - X0[u]
+   * - R1
+     - B1
+     - X0[u']
+   * - R2
+     - B2
+     - X1[u]
+   * - R3
+     - B3
+     - X1[u']
+
+A group produces four output bins, one a cycle, in the order (0, u), (0, u'), (1, u), (1, u'). The four cycles are
+always spent, and a slot of a disabled sub-band is idle. Per block each enabled stream therefore carries window bins
+v = 0, 32, 1, 63, 2, 62, ..., 31, 33.
+
+Output bin (s, v) is a four-tap combination of the bin, its image, and the same pair in the other window::
+
+    T0 = X_s[v]      T1 = conj(X_s[v'])      T2 = X_(1-s)[v]      T3 = conj(X_(1-s)[v'])
+
+Lane j takes tap j. Each lane's operand register selects one of the four read registers, which is the 4:1 crossbar over
+128 bits in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Slot
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - (0, u)
+     - R0
+     - R1
+     - R2
+     - R3
+   * - (0, u')
+     - R1
+     - R0
+     - R3
+     - R2
+   * - (1, u)
+     - R2
+     - R3
+     - R0
+     - R1
+   * - (1, u')
+     - R3
+     - R2
+     - R1
+     - R0
+   * - group 0, (0, 0)
+     - R0
+     - R0
+     - R2
+     - R2
+   * - group 0, (0, 32)
+     - R1
+     - R1
+     - R3
+     - R3
+   * - group 0, (1, 0)
+     - R2
+     - R2
+     - R0
+     - R0
+   * - group 0, (1, 32)
+     - R3
+     - R3
+     - R1
+     - R1
+
+With tap X = (a, b) and coefficient C = (c, d), lanes 0 and 2 form X C and lanes 1 and 3 form conj(X) C::
+
+    taps 0, 2:  P = (a*c - b*d, a*d + b*c)
+    taps 1, 3:  P = (a*c + b*d, a*d - b*c)
+
+Lanes 1 and 3 conjugate by swapping signs in their combine adders, so no operand is negated and -32768 needs no special
+case. The products are summed at full precision, and the result is rounded and saturated::
+
+    S   = P0 + P1 + (other sub-band enabled for the block ? P2 + P3 : 0)
+    out = saturate16((S + 1024) >>> 11)        for I and Q separately
+
+When the other sub-band is disabled, lanes 2 and 3 hold their operands to save power, and the sum takes zero in their
+place because the held values belong to an earlier bin. Output bins with v outside FIRST_s to LAST_s are emitted as
+zero. When FIRST_s is greater than LAST_s no bin is in range, and all 64 are emitted as zero.
+
+Coefficient store
+=================
+
+The coefficients sit in two 64 x 256 single-port banks, C0 and C1. Word 32s + g holds the eight taps of group g of
+sub-band s, 24 bits each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Contents
+   * - 24t+23 : 24t
+     - tap t (t = 0 to 3) of output bin (s, u)
+   * - 24(4+t)+23 : 24(4+t)
+     - tap t of output bin (s, u')
+   * - 255 : 192
+     - written as zero
+
+Group g reads word g at its bank read and word 32 + g two cycles later, so the active bank is read every other cycle.
+The word of a disabled sub-band is not read. The shadow bank is written from the APB side while the active bank is
+read, and each bank sees only one of the two.
+
+A bank swap is requested through the APB. The core holds the requested bank (``next_select``), and each block samples
+it at its FFT start along with the offsets. The scheduler switches the active bank when it begins that block, and only
+then does the old active bank become the shadow. When no block is in flight, the active bank follows the request at
+once. A swap is pending while the requested bank differs from the active one, and a coefficient commit is refused in
+that time because the shadow bank still feeds blocks in flight.
+
+Fixed latency
+=============
+
+A group's first output bin must reach its port register at most 11 cycles after its bank read is issued, because the
+DAC-side blocks merge sixteen engines on fixed slots. Edge 0 is the edge at which the banks register the read address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Action
+   * - 0
+     - bank read address and coefficient word g address registered
+   * - 1
+     - read registers R0 to R3 and the coefficient register load
+   * - 2
+     - lane operands and coefficient operands of slot 0 load through the crossbar, slot control loads
+   * - 3 to 5
+     - multiply
+   * - 6
+     - complex combine
+   * - 7
+     - four-way sum
+   * - 8
+     - round and saturate into the port register (FIFO empty) or the FIFO
+
+Slots 1 to 3 follow at edges 3 to 5, and the next group's bank read is at edge 4. Coefficient word 32 + g is read at
+edge 2 for slots 2 and 3. The first bin takes 8 of the 11 cycles, and the 3 spare cycles are kept for retiming. The
+SRAM read data arrives about 0.23 ns after edge 0 in the typical view, so the read registers have most of a cycle of
+wire.
+
+Flow control
+============
+
+The scheduler keeps a credit count per sub-band, starting at 17 (16 FIFO entries and the port register). A group takes
+two credits in each enabled sub-band and is issued only when they are there, and a credit returns when a bin is taken
+from the port register. The credit loop is about 12 cycles long (issue to port register at edge 8 or 9, the taken pulse
+registered, the counter updated), and a sub-band spends two credits every four cycles, so about 6 credits are in
+flight at full rate. The 17 credits carry the full rate with 11 to spare. Bins in flight have their places reserved,
+so the FIFO can't overflow. A ready pin held low lets the scheduler run for another five groups or so before it stops.
+
+Back-pressure then reaches the input a block at a time. A stalled group reader holds its buffer, the fourth buffer lets
+the FFT start one more block, then the FFT waits for a free buffer, the ring fills, and ``in_ready`` falls. The
+``out0_ready`` pin drives the load enable of the ``out0`` port register and the FIFO read directly, and the credits use
+a registered copy, so a bin is neither offered twice nor lost. The same holds for ``out1_ready``. A group needs credits
+in each enabled sub-band, so a stall on one stream stops the other one too once its credits are used.
+
+Enables, ranges and idle
+========================
+
+Each sub-band has an enable and an active range FIRST to LAST in window bin index. A disabled sub-band emits no bins,
+its banks are not written, its coefficient words are not read, and it adds nothing to the cross taps of the other
+sub-band. FFT output bins that fall in no enabled window are not driven onto the bin bus. With both sub-bands disabled,
+``in_ready`` stays low and no block starts. With no input, the ring, FFT, store, lanes and outputs close their unit
+clock gates.
+
+Power
+-----
+
+Idle power is leakage plus the clock tree above the unit gates, about 10% of full load against the 15% allowed. With
+one sub-band disabled the lanes work a quarter of the cycles, and bank writes, coefficient reads, read registers and
+outputs work half. If c is the share of full-load power that does not scale (ring, FFT, the clock above the unit gates,
+APB and leakage), and a is the lanes' share, the partial-load ratio is c + a/4 + (1 - a - c)/2. With c at its budget of
+0.38 this is 0.69 - a/4, which meets the 60% limit when the lanes take at least 36% of full-load power. These figures
+are checked on the synthesized, placed and routed netlists with the power script.
+
+Configuration and crossing
+==========================
+
+The APB side holds the offsets, enables, ranges, the selected coefficient bank, a 192-bit staging word and its word
+address. Software writes the registers and then publishes them with an UPDATE, which can also request a bank swap. A
+coefficient word is assembled in the staging registers and written into the shadow bank with a COMMIT. The register map
+and the access outcomes are in the interface document.
+
+The two clock domains share one request channel. The APB side flips a request toggle and holds the request data
+(published configuration, swap flag, kind, word address, staging word and selected bank) until the core answers with
+an acknowledge toggle and an error bit. The core state that software can read (active bank, swap pending, requested
+bank, core open) returns through two-flop synchronizers. UPDATE and COMMIT wait for the acknowledge, so the held data
+can't change while the core samples it.
+
+Each side has an ``alive`` flag, cleared by its reset, and echoes the other side's flag back through a two-flop
+synchronizer. The rules are the same on both sides:
+
+* ``alive`` rises only when the side sees its own echo at 0, so the other side must have seen it low first.
+* A side is open when it is alive and sees its own echo at 1.
+* A side that sees the other side's ``alive`` at 0 clears its own toggle and closes.
+* The toggles cross through three-flop synchronizers and ``alive`` through two, so a toggle cleared at the edge where
+  ``alive`` falls can't be seen before the fall.
+
+The core acts on a request edge only while open. When it opens, it loads the published configuration, and after its
+own reset also the selected bank (into both ``next_select`` and the active bank). After an APB reset alone the bank is
+left as it is, because blocks may be in flight. This closes four holes in a plain toggle scheme. A commit while a swap
+is pending is refused. A core reset alone resumes with the selected bank instead of C0. An APB reset alone can't make a
+false commit. A short reset on either side can't be missed, because ``alive`` waits for the echo.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Clock
+     - Use
+     - func
+     - shift
+   * - ``clk``
+     - core
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+   * - ``pclk``
+     - APB, asynchronous to ``clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+
+The modes are func and shift, with ``scan_en`` and ``test_mode`` at 0 in func and 1 in shift. There are eight scan
+chains, stitched after placement, and no chain mixes ``clk`` and ``pclk`` flops. Clock gates take ``scan_en`` on
+their test enable. ASAP7 has no scan flop with an asynchronous reset, so only the two reset synchronizers keep
+asynchronous flops. They stay off the chains, and ``test_mode`` holds their outputs released during shift.
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low, asserted asynchronously and released
+through a three-flop synchronizer, so even a short pulse gives at least three cycles of reset. Control registers take a
+synchronous reset from a register in their unit, clocked by the ungated clock, and datapath registers have none.
+Reset forces the clock-gate enables on, so a unit that was idle and gated still sees its reset.
+
+Core reset alone
+----------------
+
+The ring, FFT, spectrum store, scheduler, lanes and outputs are cleared, and the blocks in flight are lost.
+``in_ready``, ``out0_valid`` and ``out1_valid`` are low. The core configuration returns to both sub-bands disabled until
+the link opens again, when the core loads the published configuration and the selected bank from the APB side. The
+coefficient banks keep their contents. The APB side sees CORE_READY fall, and it refuses UPDATE and COMMIT while the
+core is not ready. The streams carry no block marker, so the input distributor and both DAC-side blocks share
+``rst_n`` and restart at a block boundary with the engine.
+
+APB reset alone
+---------------
+
+The registers return to their defaults (both sub-bands disabled, offsets 0, full ranges, word address 0), and the
+staging word is not reset. The selected bank follows the core's requested bank while the APB side is in reset, so it
+is not lost. The core closes, keeps running the blocks it has, and loads the default configuration when the link opens
+again, so no further block starts until software enables a sub-band. Coefficient contents are kept, and no commit or
+swap can result from the reset.
+
+Ports and budgets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 12 20
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget outside
+   * - West
+     - ``in_data[23:0]``, ``in_valid``, ``in_ready``
+     - ``clk``
+     - 410 ps each way
+   * - East
+     - ``out0_*``, ``out1_*`` (data, valid, ready)
+     - ``clk``
+     - 360 ps each way
+   * - South
+     - ``apb_*``
+     - ``pclk``
+     - 2.5 ns each way
+   * - South
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     -
+     -
+
+Each port has a register next to its pin. ``apb_ready`` is registered because a path from ``apb_sel`` to ``apb_ready``
+would need both 2.5 ns budgets in one 5 ns period. Minimum delays are zero, inputs are driven by
+``BUFx2_ASAP7_75t_R``, and outputs load 3 fF. Setup uncertainty is 30 ps and hold uncertainty 8 ps. At the west edge
+this leaves 909 - 410 - 30 = 469 ps from the pin to the first flop, and the input register must sit next to the pins.
+The south edge carries 103 pins (81 APB, 6 clock, reset and mode, 16 scan), the west 26 and the east 68.
+
+Floorplan
+=========
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeregfile_128x64`` (ring)
+     - 8.36 x 33.6
+     - 1
+     - 281
+   * - ``fakeregfile_64x64`` (B0 to B3)
+     - 8.36 x 28.0
+     - 4
+     - 936
+   * - ``fakeram7_64x256`` (C0, C1)
+     - 33.25 x 46.8
+     - 2
+     - 3,112
+   * - Total
+     -
+     - 7
+     - 4,329
+
+The first synthesis is expected at about 7,000 um2 of standard cells, and the outline is derived again from that run.
+At 52% starting utilization the core needs (7,000 + 4,329) / 0.52 = 21,790 um2. At an aspect ratio of 1.6:1 the width
+is sqrt(21,790 x 1.6) = 186.7 um, so the core is 187 x 117 um. The keep-out is 6% of that, 1,313 um2, which rounds to a
+36 x 36 um square at the northeast corner (x 151 to 187, y 81 to 117). It holds no rows, cells, pins or M1 to M7
+shapes, and only the M8 and M9 straps cross it. Outside the keep-out the utilization is 11,329 / 20,583 = 55%.
+
+Placement
+---------
+
+::
+
+   y=117 +------------------------------------------------------------+-----------------+
+         |       |                 | C0 (MY)      |   | B0 |          | keep-out        |
+         |       |                 | 33 x 47      |   |    |          | 36 x 36         |
+         | ring  |  FFT stages     +--------------+   | B2 |  lanes,  +-----------------+
+   west  | (MY)  |  1 to 7, west   | bin bus,     |   |    | crossbar,| B1 | output     |  east
+         |       |  to east        | staging      |   |    | read regs| B3 | FIFOs      |
+         |       |                 | C1 (MY)      |   |    |          |    |            |
+   y=0   +------------------------------------------------------------------------------+
+         x=0    10                 61            94  104  112        151 166 175       187
+                    south: APB, resets, scan, with clk and pclk at x 100
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Macro
+     - Place
+     - Pins face
+   * - ring
+     - flush to the west core edge, mid-height
+     - east (MY), toward stage 1
+   * - C0, C1
+     - x 61 to 94, C0 flush north, C1 flush south
+     - east (MY), toward the lanes
+   * - B0, B2
+     - column at x 104, centred
+     - east (MY), into the lane channel
+   * - B1, B3
+     - column at x 166, below the keep-out
+     - west (R0), into the lane channel
+
+The data flows west to east. The 23 um gap between C0 and C1 carries the FFT bin bus to the bank write pins and holds
+the staging register. The read registers, crossbar and lanes fill the 54 um channel between the two bank columns, so
+the 128 crossbar bits and the 192 coefficient bits stay within about 50 um. The channel has about 5,500 um2 of rows,
+which puts the crossbar and lanes (about 2,455 um2) near 45% at synthesis and below 65% after scan, clock tree and
+repair. The 10 um slot between the coefficient pins and the B0/B2 column holds the hold buffers at the macro inputs. The
+output FIFOs sit east of B1 and B3, under the keep-out. Macros block M1 to M4 only, so wires cross them on M5 to M7.
+
+Clock and power
+---------------
+
+``clk`` and ``pclk`` enter on the south edge at about x 100, between C1 and the lane channel, where rows meet the edge.
+The ``clk`` trunk runs on M5 and M6 in ``BUFx12_ASAP7_75t_L``, and the macro clock pins are balanced with the registers
+around them. Unit clock gates sit near the root and register-group gates at the leaves, so an idle unit stops its
+whole subtree. The grid has M1 and M2 rails on every row, M5 and M6 straps, and M8 and M9 straps across the whole die,
+with the supply pins on M9. Signals route on M2 to M7. The static drop budget is 2% of each rail (14 mV at 0.7 V),
+with 1.5 mW for each 1R1W macro and 4 mW for each coefficient bank.
+
+Sizes and threshold voltages
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells (estimate)
+     - Flops (estimate)
+   * - Ingest and ring control
+     - 1,500
+     - 300
+   * - FFT
+     - 18,000
+     - 3,300
+   * - Spectrum store and scheduler
+     - 2,000
+     - 300
+   * - Crossbar
+     - 1,200
+     - 400
+   * - Four MAC lanes and sum
+     - 15,000
+     - 1,500
+   * - Coefficient store
+     - 2,500
+     - 600
+   * - Output formatting
+     - 2,500
+     - 1,100
+   * - APB and crossing
+     - 3,500
+     - 1,500
+   * - Repair, hold and clock buffers
+     - 8,000
+     -
+   * - Total
+     - 54,200
+     - 9,000
+
+These are estimates until the first synthesis. The lane count moves the size most, by about 3,700 cells a lane. Four
+lanes give one block per 128 cycles. Two lanes are the only other supported count, with lane j taking taps j and j + 2
+on two cycles, and give one block per 256 cycles. Three lanes can't divide four taps evenly. At least 90% of flops sit
+behind clock gates, and the ungated ones are counters and state bits. Flops and clock buffers are LVT, and the resizer
+may use SLVT on critical paths up to the 32% share. RVT is used off the critical paths.
+
+Verification
+============
+
+The reference model computes the transform, the windows and the output words of a block, and writes the vector cases
+in ``tests/cases`` (fullscale, random and extremes). Each case has the input samples, one descriptor per block, the 64
+coefficient words and the expected words of both streams. The testbench carries its own model of the same arithmetic,
+checks it against one of these cases at the start of each run, and compares all output bins with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - sustained full load on both sub-bands, prints ``FIGURE block_cycles``
+   * - ``partial``
+     - a full-load block, then sub-band 1 disabled, prints ``FIGURE block_cycles``
+   * - ``idle``
+     - no output without input, ``in_ready`` low with both sub-bands disabled
+   * - ``backpressure``
+     - random ready on both streams, each bin taken once and in order
+   * - ``core_reset``
+     - ``rst_n`` alone in traffic and in an input gap, resumes bit-exact with the selected bank
+   * - ``apb_reset``
+     - ``presetn`` alone in traffic, no false commit, registers back to defaults
+   * - ``retune``
+     - coefficient load and swap with new offsets in one update, commit refused while the swap is pending
+   * - ``extremes``
+     - offsets 0 and 127, overlapping windows, empty and single-bin ranges
+   * - ``fullscale``
+     - the model's vector cases through the design
+   * - ``random``
+     - random configurations, data and ready patterns, two seeds
