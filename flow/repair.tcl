@@ -1,0 +1,28 @@
+# Electrical and setup repair at the slow corner
+
+# Slow corner only, as for placement
+set stage_corners SS
+source flow/setup.tcl
+load_design $build_dir/4_place.odb
+estimate_parasitics -placement
+
+# Test inputs
+# The functional constraints hold scan_en and test_mode at 0, which would leave their nets unbuffered.
+# They are left free here, so that scan_en gets a buffer tree for its 8,000 SE pins.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Port buffers
+# Every port already has a register next to it. The buffers isolate the pin from that register's wire.
+buffer_ports -inputs -outputs
+
+# Slew, capacitance and fanout
+repair_design -max_utilization 0.70
+
+# Setup
+# The clock is still ideal. A margin of 20 ps keeps room for the skew that the tree will add.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 0.70
+
+global_connect
+estimate_parasitics -placement
+report_stage 5_repair
+write_db $build_dir/5_repair.odb
