@@ -1,0 +1,141 @@
+# Jerez-BIS build from RTL to GDS and hand-off views, sign-off and CI
+
+NUM_THREADS ?= 4
+BUILD ?= build/jerez_bis
+CONFIG := signoff/jerez_bis.toml
+FINAL := $(BUILD)/10_final.odb
+export NUM_THREADS
+export BUILD_DIR := $(BUILD)
+
+RTL := $(sort $(wildcard rtl/*.v))
+SETUP := flow/setup.tcl flow/settings.tcl constraints/func.sdc
+OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
+
+.PHONY: all synth floorplan pdn place repair detail cts grt route final gds views signoff early floorplan-check ci stats \
+	power clean FORCE
+
+all: gds views
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+repair: $(BUILD)/5_repair.odb
+detail: $(BUILD)/6_detail.odb
+cts: $(BUILD)/7_cts.odb
+grt: $(BUILD)/8_grt.odb
+route: $(BUILD)/9_route.odb
+final: $(FINAL)
+gds: $(BUILD)/jerez_bis.gds
+views: $(BUILD)/views/jerez_bis_SS.lib $(BUILD)/views/jerez_bis_TT.lib $(BUILD)/views/jerez_bis_FF.lib
+
+# Input stamps
+# A stamp holds the checksums of a stage's inputs and is rewritten only when one of them changes, so a stage
+# reruns on new content and never on a new date alone.
+INPUTS_synth = flow/synth.tcl flow/settings.tcl $(RTL)
+INPUTS_floorplan = flow/floorplan.tcl $(SETUP) $(BUILD)/1_synth.v
+INPUTS_pdn = flow/pdn.tcl $(SETUP) $(BUILD)/2_floorplan.odb
+INPUTS_place = flow/place.tcl flow/scan.tcl scripts/region_util.tcl $(SETUP) constraints/shift.sdc $(BUILD)/3_pdn.odb
+INPUTS_repair = flow/repair.tcl $(SETUP) $(BUILD)/4_place.odb
+INPUTS_detail = flow/detail_place.tcl scripts/region_util.tcl scripts/picture.tcl $(SETUP) $(BUILD)/5_repair.odb
+INPUTS_cts = flow/cts.tcl $(SETUP) $(BUILD)/6_detail.odb
+INPUTS_grt = flow/global_route.tcl $(SETUP) $(BUILD)/7_cts.odb
+INPUTS_route = flow/detail_route.tcl $(SETUP) $(BUILD)/8_grt.odb
+INPUTS_final = flow/final.tcl $(SETUP) $(BUILD)/9_route.odb
+INPUTS_gds = flow/gds.py $(BUILD)/10_final.def
+INPUTS_views = flow/views.tcl $(SETUP) $(FINAL) $(BUILD)/10_final.spef
+
+$(BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The previous stage is built before its output is summed.
+$(BUILD)/stamps/floorplan.sha: | $(BUILD)/1_synth.v
+$(BUILD)/stamps/pdn.sha: | $(BUILD)/2_floorplan.odb
+$(BUILD)/stamps/place.sha: | $(BUILD)/3_pdn.odb
+$(BUILD)/stamps/repair.sha: | $(BUILD)/4_place.odb
+$(BUILD)/stamps/detail.sha: | $(BUILD)/5_repair.odb
+$(BUILD)/stamps/cts.sha: | $(BUILD)/6_detail.odb
+$(BUILD)/stamps/grt.sha: | $(BUILD)/7_cts.odb
+$(BUILD)/stamps/route.sha: | $(BUILD)/8_grt.odb
+$(BUILD)/stamps/final.sha: | $(BUILD)/9_route.odb
+$(BUILD)/stamps/gds.sha: | $(FINAL)
+$(BUILD)/stamps/views.sha: | $(FINAL)
+
+# Stages
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(BUILD)/logs
+	yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sha
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/logs/2_floorplan.log; exit 1)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/stamps/pdn.sha
+	$(OPENROAD) flow/pdn.tcl > $(BUILD)/logs/3_pdn.log 2>&1 || (tail -20 $(BUILD)/logs/3_pdn.log; exit 1)
+
+$(BUILD)/4_place.odb: $(BUILD)/stamps/place.sha
+	$(OPENROAD) flow/place.tcl > $(BUILD)/logs/4_place.log 2>&1 || (tail -20 $(BUILD)/logs/4_place.log; exit 1)
+
+$(BUILD)/5_repair.odb: $(BUILD)/stamps/repair.sha
+	$(OPENROAD) flow/repair.tcl > $(BUILD)/logs/5_repair.log 2>&1 || (tail -20 $(BUILD)/logs/5_repair.log; exit 1)
+
+$(BUILD)/6_detail.odb: $(BUILD)/stamps/detail.sha
+	$(OPENROAD) flow/detail_place.tcl > $(BUILD)/logs/6_detail.log 2>&1 || (tail -20 $(BUILD)/logs/6_detail.log; exit 1)
+
+$(BUILD)/7_cts.odb: $(BUILD)/stamps/cts.sha
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/logs/7_cts.log 2>&1 || (tail -20 $(BUILD)/logs/7_cts.log; exit 1)
+
+$(BUILD)/8_grt.odb: $(BUILD)/stamps/grt.sha
+	$(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/8_grt.log 2>&1 || (tail -20 $(BUILD)/logs/8_grt.log; exit 1)
+
+# Detailed routing is the one stage that takes more threads.
+ROUTE_THREADS ?= 8
+$(BUILD)/9_route.odb: $(BUILD)/stamps/route.sha
+	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl \
+		> $(BUILD)/logs/9_route.log 2>&1 || (tail -20 $(BUILD)/logs/9_route.log; exit 1)
+
+# The final stage also writes the DEF, netlist and SPEF next to its database.
+$(FINAL): $(BUILD)/stamps/final.sha
+	$(OPENROAD) flow/final.tcl > $(BUILD)/logs/10_final.log 2>&1 || (tail -20 $(BUILD)/logs/10_final.log; exit 1)
+
+$(BUILD)/jerez_bis.gds: $(BUILD)/stamps/gds.sha
+	klayout -zz -r flow/gds.py -rd def=$(BUILD)/10_final.def -rd gds=$@ -rd top=jerez_bis \
+		> $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own. The typical one also writes the LEF, netlist,
+# SPEF and SDC.
+$(BUILD)/views/jerez_bis_%.lib: $(BUILD)/stamps/views.sha
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+
+# Checks
+# The early run holds the placed design's constraints and taps to the limits.
+early: $(BUILD)/4_place.odb
+	signoff run $(CONFIG) -j $(NUM_THREADS) --early $(BUILD)/4_place.odb
+
+floorplan-check: $(BUILD)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+stats: $(BUILD)/1_synth.v
+	$(OPENROAD) scripts/cell_stats.tcl
+
+power: $(BUILD)/1_synth.v
+	$(OPENROAD) scripts/power.tcl
+
+# Sign-off runs the command and then our own checks on the final database.
+signoff: all
+	signoff run $(CONFIG) -j $(NUM_THREADS)
+	$(OPENROAD) scripts/check_floorplan.tcl
+	CLOCK_INPUT=$(FINAL) $(OPENROAD) scripts/clock_report.tcl
+	scripts/scan_shift.sh $(FINAL)
+	scripts/reset_xcheck.sh
+	STATS_INPUT=$(FINAL) $(OPENROAD) scripts/cell_stats.tcl
+	POWER_INPUT=$(FINAL) $(OPENROAD) scripts/power.tcl
+
+ci:
+	.ci/run
+
+clean:
+	rm -rf $(BUILD)

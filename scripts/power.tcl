@@ -1,0 +1,129 @@
+# Power at the typical corner under full load, one sub-band and idle (openroad -exit scripts/power.tcl)
+
+source flow/settings.tcl
+set_thread_count $num_threads
+set input $build_dir/1_synth.v
+if {[info exists ::env(POWER_INPUT)]} {
+    set input $::env(POWER_INPUT)
+}
+set work_dir $build_dir/power/[file rootname [file tail $input]]
+file mkdir $work_dir
+if {![file exists $input]} {
+    error "no netlist or database at $input"
+}
+
+# Libraries at the typical corner
+source $platform_dir/liberty_suppressions.tcl
+foreach vt $vt_all {
+    foreach lib $libs(TT,$vt) {
+        read_liberty $lib
+    }
+}
+foreach lib $macro_libs {
+    read_liberty $lib
+}
+
+# Design
+# A placed database gets wire parasitics from its placement and is written out as the netlist that is simulated.
+if {[file extension $input] eq ".odb"} {
+    read_db $input
+    set netlist $work_dir/netlist.v
+    write_verilog -remove_cells $tap_cell $netlist
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_verilog $input
+    link_design $design
+    set netlist $input
+}
+read_sdc $sdc_func
+if {[file extension $input] eq ".odb"} {
+    source $rc_file
+    estimate_parasitics -placement
+}
+
+# Cell models
+# Yosys derives every cell but the clock gate from the Liberty, and the clock gate has a model of its own.
+set models $work_dir/cells.v
+set script {}
+foreach vt $vt_all {
+    foreach lib $libs(TT,$vt) {
+        append script "read_liberty -ignore_miss_func $lib; "
+    }
+}
+append script "write_verilog -noattr $models"
+exec yosys -q -p $script 2>@1
+
+# Simulator
+# The testbench runs on the netlist inside a wrapper that dumps a window of its activity.
+set design_json design.json
+if {[info exists ::env(DESIGN_JSON)]} {
+    set design_json $::env(DESIGN_JSON)
+}
+set bench_files [exec python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv\[1\]))\['bench'\]\['files'\]))" $design_json]
+set sim_dir $work_dir/sim
+exec verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style -j $num_threads \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+    --top-module power_dump --Mdir $sim_dir -o power_sim \
+    {*}$bench_files scripts/power_dump.sv scripts/ICGx1_ASAP7_75t_R.v $models \
+    {*}[glob rtl/macros/*.v] $netlist > $work_dir/verilator.log 2>@1
+set sim $sim_dir/power_sim
+
+# Runs
+# Each run is first played whole, and it must pass. The testbench prints the steady state of the two loaded
+# runs and the quiet period of the idle run, which give the window, cut to at most 2 us.
+set report [open $work_dir/power.txt w]
+foreach {run marker} {workload "steady state" partial "steady state" idle idle} {
+    set log [exec $sim +test=$run +period_ns=0.909 2>@1]
+    set lines [lsearch -all -inline -not -regexp [split [string trim $log] "\n"] {^- }]
+    if {[lindex $lines end] ne "BENCH PASS"} {
+        error "run $run does not pass on $netlist"
+    }
+    set found_from [regexp "$marker from (\\d+) ns" $log -> from]
+    set found_to [regexp "$marker (?:from \\d+ ns )?to (\\d+) ns" $log -> to]
+    if {!$found_from || !$found_to} {
+        error "run $run prints no window for '$marker'"
+    }
+    set start $from
+    set end [expr {min($to, $start + 2000)}]
+    if {$end - $start < 500} {
+        error "run $run has a window of [expr {$end - $start}] ns only"
+    }
+    set vcd $work_dir/$run.vcd
+    exec $sim +test=$run +period_ns=0.909 +vcd=$vcd +from_ns=$start +to_ns=$end > $work_dir/$run.log 2>@1
+    read_vcd -scope power_dump/tb/dut $vcd
+    report_activity_annotation > $work_dir/$run.annotation.txt
+    file delete $vcd
+    report_power > $work_dir/$run.power.txt
+    report_power -format json -digits 6 > $work_dir/$run.power.json
+
+    set file [open $work_dir/$run.power.json]
+    set json [read $file]
+    close $file
+    foreach group {Total Macro} {
+        set pattern [format {"%s"\s*:\s*\{[^\}]*"total"\s*:\s*([-0-9.eE+]+)} $group]
+        if {![regexp $pattern $json -> watts($group)]} {
+            error "no $group power for run $run"
+        }
+    }
+
+    # The targets are on standard-cell power, so the macros are left out of the ratios.
+    set power($run) [expr {($watts(Total) - $watts(Macro)) * 1e3}]
+    puts $report [format "%-9s cells %8.3f mW, macros %8.3f mW, window %d to %d ns" \
+        $run $power($run) [expr {$watts(Macro) * 1e3}] $start $end]
+}
+
+# Ratios
+set idle_ratio [expr {$power(idle) / $power(workload)}]
+set partial_ratio [expr {$power(partial) / $power(workload)}]
+puts $report [format "idle    %5.1f%% of full load (limit 15%%)" [expr {100 * $idle_ratio}]]
+puts $report [format "partial %5.1f%% of full load (limit 60%%)" [expr {100 * $partial_ratio}]]
+close $report
+puts [exec cat $work_dir/power.txt]
+if {$idle_ratio > 0.15 || $partial_ratio > 0.60} {
+    puts "POWER FAIL"
+    exit 1
+}
+puts "POWER PASS"
