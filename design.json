@@ -76,7 +76,8 @@
       "+test=extremes",
       "+test=fullscale",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=flow"
     ]
   },
   "spec": "doc/plan.rst",

@@ -138,7 +138,34 @@ second, and so on. There is no block marker, so the distributor must start at a 
 After a core reset the core configuration has both sub-bands disabled until the link to the APB side opens.
 
 The ring holds two blocks. A half becomes free when the FFT begins its second pass over the block in it. When the
-outputs are not stalled, the engine takes one block every 128 cycles without dropping ``in_ready``.
+outputs are not stalled and the input has no gaps, the engine takes one block every 128 cycles without dropping
+``in_ready``.
+
+The FFT start sets the ring timing, and the cycle counts below are those of the design. Edge T is the ``clk`` edge at
+which the last sample of a block is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - FFT start or sample taken
+   * - FFT idle
+     - the block starts at edge T + 2
+   * - next block, last sample taken by 126 cycles after the previous start
+     - it starts 128 cycles after the previous start
+   * - next block, last sample taken later
+     - it starts once the FFT has drained, 210 cycles after the previous start, or at T + 2 if that is later
+   * - first sample of the block after next
+     - taken no earlier than 66 cycles after the FFT start of the block whose half it reuses
+
+A gap of a single cycle in the second block of a stream therefore costs a ring wait later. If the FFT is idle when the
+last sample of block k is taken at edge T, and block k+1 arrives with a gap of a few cycles, the FFT starts block k+1
+at T + 212 and the first sample of block k+3 is taken at edge T + 278 at the earliest, however early it is offered.
+After that the FFT runs behind the input and the blocks start 128 cycles apart.
+
+With both ready inputs held low from an empty engine, the engine takes exactly six blocks, four into the spectrum store
+and two into the ring, and then keeps ``in_ready`` low until a buffer is released.
 
 Output streams
 ==============

@@ -719,3 +719,6 @@ checks it against one of these cases at the start of each run, and compares all 
      - the model's vector cases through the design
    * - ``random``
      - random configurations, data and ready patterns, two seeds
+   * - ``flow``
+     - ring timing after a late block, six blocks taken with both outputs held, a waiting buffer keeps its
+       configuration across an update

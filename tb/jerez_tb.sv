@@ -9,6 +9,11 @@ module jerez_tb;
   localparam int MAX_WORDS = 12288;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
+  // Ring timing in cycles (interface document, Input stream)
+  localparam longint FFT_IDLE_START = 2;
+  localparam longint FFT_DRAIN = 210;
+  localparam longint RING_REUSE = 66;
+
   localparam bit [11:0] CTRL = 12'h000;
   localparam bit [11:0] OFFSET = 12'h004;
   localparam bit [11:0] RANGE0 = 12'h008;
@@ -150,6 +155,7 @@ module jerez_tb;
   block_t block_spec_re[MAX_BLOCKS];
   block_t block_spec_im[MAX_BLOCKS];
   bit block_complete[MAX_BLOCKS];
+  longint block_first_time[MAX_BLOCKS];
   longint block_last_time[MAX_BLOCKS];
   int block_version[MAX_BLOCKS];
   longint block_end_time[MAX_BLOCKS];
@@ -239,6 +245,7 @@ module jerez_tb;
       input_pending = present && !in_ready;
       if (present && in_ready) begin
         last_input_time = cycle + 1;
+        if (send_index == 0) block_first_time[send_block] = cycle + 1;
         if (send_index == 127) begin
           block_complete[send_block] = 1'b1;
           block_last_time[send_block] = cycle + 1;
@@ -1565,6 +1572,44 @@ module jerez_tb;
     end_phase(1'b0);
   endtask
 
+  // Ring timing, and a configuration held by a waiting buffer
+  task automatic test_flow();
+    int base;
+
+    // Block 1 arrives a few cycles late, so the FFT drains before it starts and block 3 waits for the half of block 1
+    load_and_swap(make_desc(1, 1, 20, 84, 0, 63, 0, 63), 1'b0);
+    phase_min_version = version_count - 1;
+    pause_block = 1;
+    pause_at_index = 0;
+    queue_kind(5, 0);
+    while (!block_complete[0]) @(posedge clk);
+    while (cycle < block_last_time[0] + 8) @(posedge clk);
+    pause_block = -1;
+    wait_inputs_sent();
+    if (block_first_time[2] != block_last_time[1] + 1)
+      fail($sformatf("block 2 waited %0d cycles for a free ring half", block_first_time[2] - block_last_time[1] - 1));
+    if (block_first_time[3] != block_last_time[0] + FFT_IDLE_START + FFT_DRAIN + RING_REUSE)
+      fail($sformatf("block 3 entered %0d cycles after the last sample of block 0, the ring timing gives %0d",
+                     block_first_time[3] - block_last_time[0], FFT_IDLE_START + FFT_DRAIN + RING_REUSE));
+    drain();
+    end_phase(1'b0);
+
+    // Five blocks so far, so this set starts in buffer 1 and its fourth block lands in buffer 0. The held outputs fill
+    // the store and the ring with six blocks. The new configuration reaches the FFT with the fifth block while the
+    // fourth still waits in the store, and that one must keep the configuration it sampled.
+    ready_percent = '{0, 0};
+    base = block_count;
+    queue_kind(7, 0);
+    repeat (2000) @(posedge clk);
+    if (send_block - base != 6 || send_index != 0)
+      fail($sformatf("held outputs: %0d blocks and %0d samples taken, 6 blocks expected", send_block - base, send_index));
+    configure(make_desc(1, 0, 36, 84, 8, 40, 0, 63), 1'b0);
+    ready_percent = '{100, 100};
+    queue_blocks(2);
+    drain();
+    end_phase(1'b0);
+  endtask
+
   // Watchdog
   initial begin
     #(120000.0);
@@ -1640,6 +1685,7 @@ module jerez_tb;
       "extremes": test_extremes();
       "fullscale": test_fullscale();
       "random": test_random();
+      "flow": test_flow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
