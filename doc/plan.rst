@@ -722,3 +722,15 @@ checks it against one of these cases at the start of each run, and compares all 
    * - ``flow``
      - ring timing after a late block, six blocks taken with both outputs held, a waiting buffer keeps its
        configuration across an update
+
+Four mutants of the RTL survive the bench and change nothing at the ports. A read-data change of the coefficient RAM
+model during a write is never loaded, because a read and a write never meet on one bank. The other three touch clock
+enables only: the lane 2 control gate without its clear term, the scheduler's busy term with an inverted fetch bit,
+and the scheduler's slot activity flag. They are listed here because no test at the ports can catch them.
+
+RTL freeze
+==========
+
+The RTL is frozen at the state that the first full layout pass was built from (the RTL of commit f1741af, with the
+macro models and wrappers as they stand). A later change to ``rtl/`` needs a reason from a report, a review finding or
+a failing test, and gets the same review as the plan.

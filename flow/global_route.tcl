@@ -1,0 +1,42 @@
+# Global route, repair on the routed estimate and antenna check
+
+set stage_corners {SS FF}
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_design $build_dir/7_cts.odb
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Routing layers
+# Signals and clocks stay on M2 to M7, because M8 and M9 carry the supply.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair
+# Slew and capacitance first, then timing. Routed wires cost the clock-gate enables and the lane sums a few
+# picoseconds against the placement estimate. The margins are smaller than after the tree, since only
+# extraction is left.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+
+# Moved and new cells are legalized and their nets routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/8_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# Antennas
+# The kit's technology LEF carries no antenna rules, so the check is expected to find nothing.
+check_antennas -report_file $build_dir/reports/8_antennas.rpt
+
+# Timing on the routed estimate
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_stage 8_grt
+write_db $build_dir/8_grt.odb

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are setup at SS in ``func`` with 5% derates and
+30 ps uncertainty, hold is at FF, and area is the standard-cell and macro area inside the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - synth-1 (first synthesis)
+     - f1741af
+     - synthesis
+     - 182 (FFT alone, no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,631
+     - 44,580
+   * - place-1 (first placement)
+     - f1741af
+     - detailed placement, ideal clocks
+     - +70.8
+     - 0
+     - not run
+     - 0 (global route estimate)
+     - not run
+     - 11,437
+     - 43,903
+   * - cts-1 (clock tree, hold repair)
+     - f1741af
+     - clock tree
+     - +16.5
+     - 0
+     - repaired (5,748 buffers)
+     - not run
+     - not run
+     - 12,222
+     - not counted
+   * - grt-1 (global route)
+     - f1741af
+     - global route
+     - -9.9
+     - -9.9
+     - not measured
+     - 0
+     - not run
+     - 12,222
+     - not counted
