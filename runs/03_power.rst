@@ -93,3 +93,11 @@ Not checked
 
 The clock tree, routing and extracted parasitics are not in these figures, and the macros' figures rest on their
 typical-only model. The synthesized run takes about 10 minutes, most of it in the Verilator build of the netlist.
+
+With the clock tree
+===================
+
+The same script on the database after the clock tree and hold repair (cts-1, placement-estimated wires) gave a full
+load of 33.51 mW, a partial load of 19.97 mW (59.6%) and an idle power of 1.88 mW (5.6%). The tree and the 5,748 hold
+buffers added 9.3 mW at full load, and the common part of the partial-load run grew as expected, which leaves the
+partial-load ratio 0.4 points under its limit. The routed figure has not been measured yet.

@@ -31,8 +31,8 @@ Open:
   after its second iteration), so there is no final database, GDS, SPEF or hand-off view yet, and the timing, layout,
   decks, logic and gate-level checks of `signoff` have not run.
 - Setup after global routing misses by 9.9 ps on one clock-gating check in the FFT.
-- The power ratios are measured before the clock tree. The tree above the unit gates adds to every run, and the
-  partial-load ratio passes 60% once that part exceeds 0.9 mW, so it is at risk.
+- The power ratios are measured on the database after the clock tree with placement-estimated wires, not on the
+  routed netlist. The partial-load ratio is 59.6% against 60%, so the routed figure may miss.
 - Four mutants survive, each without any effect at the ports (the specification's Verification section lists them).
 
 ## Targets and results
@@ -47,8 +47,8 @@ Open:
 | Utilization at start | 52% | 52% of the core at the floorplan, 55.4% placed, 59% after the tree | place-1, cts-1 |
 | SLVT share | at most 32% | 0% | `scripts/cell_stats.tcl` on synth-1 |
 | Flops behind clock gates | at least 90% | 98.5% | `scripts/cell_stats.tcl` on synth-1 |
-| Idle power / full load (TT) | at most 15% | 1.2% (0.29 of 24.19 mW), before the tree | `scripts/power.tcl` on place-1 |
-| Partial load / full load (TT) | at most 60% | 58.5% (14.15 of 24.19 mW), before the tree | `scripts/power.tcl` on place-1 |
+| Idle power / full load (TT) | at most 15% | 5.6% (1.88 of 33.51 mW) with the tree, 1.2% before it | `scripts/power.tcl` on cts-1 and place-1 |
+| Partial load / full load (TT) | at most 60% | 59.6% (19.97 of 33.51 mW) with the tree, 58.5% before it | `scripts/power.tcl` on cts-1 and place-1 |
 | Static IR drop | 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
