@@ -101,3 +101,11 @@ The same script on the database after the clock tree and hold repair (cts-1, pla
 load of 33.51 mW, a partial load of 19.97 mW (59.6%) and an idle power of 1.88 mW (5.6%). The tree and the 5,748 hold
 buffers added 9.3 mW at full load, and the common part of the partial-load run grew as expected, which leaves the
 partial-load ratio 0.4 points under its limit. The routed figure has not been measured yet.
+
+Routed netlist
+==============
+
+On the routed database (route-1), with the extracted SPEF that the final stage writes, the script gave a full load of
+34.40 mW, a partial load of 20.53 mW (59.7%) and an idle power of 2.08 mW (6.0%), so both ratios pass, the partial one
+by 0.3 points. The script first failed on this database, because the simulated netlist still held the fill cells,
+which have no model; it now leaves out every cell without a signal pin and reads the SPEF beside a routed database.

@@ -57,3 +57,23 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - not run
      - 12,222
      - not counted
+   * - route-1 (detailed route, fill, stream-out, full sign-off)
+     - f1741af
+     - GDS and ``signoff run``
+     - +14.9
+     - 0
+     - -8.8 (45 endpoints)
+     - 0
+     - 0 router markers, DRC pass
+     - 12,128 (7,799 cells, 4,329 macros)
+     - 51,678
+   * - eco-1 (hold ECO on route-1)
+     - f1741af
+     - routed database, not streamed out
+     - not signed off
+     - not signed off
+     - +0.2 (flow timing)
+     - 0
+     - not run
+     - not measured
+     - not counted

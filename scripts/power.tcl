@@ -28,7 +28,21 @@ foreach lib $macro_libs {
 if {[file extension $input] eq ".odb"} {
     read_db $input
     set netlist $work_dir/netlist.v
-    write_verilog -remove_cells $tap_cell $netlist
+
+    # Taps and fillers have no signal pin and no model, so they stay out of the simulated netlist.
+    set physical {}
+    foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+        set signal 0
+        foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL"} {
+                set signal 1
+            }
+        }
+        if {!$signal} {
+            lappend physical $master
+        }
+    }
+    write_verilog -remove_cells $physical $netlist
 } else {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
@@ -39,7 +53,11 @@ if {[file extension $input] eq ".odb"} {
     set netlist $input
 }
 read_sdc $sdc_func
-if {[file extension $input] eq ".odb"} {
+# A routed database has its extracted parasitics beside it; a placed one gets the placement estimate.
+set spef [file rootname $input].spef
+if {[file extension $input] eq ".odb" && [file exists $spef]} {
+    read_spef $spef
+} elseif {[file extension $input] eq ".odb"} {
     source $rc_file
     estimate_parasitics -placement
 }

@@ -92,3 +92,9 @@ scheme = "reset"
 from = ["presetn"]
 to = ["apb_reset_sync.chain"]
 reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+# Inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable"]
+reason = "registers are word-addressed, so the byte address bits are ignored; the slave answers from the setup phase and APB always follows a setup phase with its access phase, so PENABLE adds nothing the slave needs"

@@ -7,32 +7,37 @@ pair in the other window. The two sub-band streams leave on 32-bit valid/ready p
 offsets, enables, bin ranges and the coefficient banks. The block is one flat ASAP7 layout at 1.1 GHz (SS) with seven
 SRAM macros and about 44,600 cells at synthesis.
 
-![Placed Jerez-BIS](runs/layout.png)
+![Routed Jerez-BIS (route-1)](runs/layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, and the review of the plan is in
 doc/design_review.rst.
 
 ## Status
 
-The figures below come from the RTL of commit f1741af (frozen since) and the flow scripts as committed; each row
-names its run. Nothing is signed off yet: `signoff run` has not been run in full on a routed database.
+The block is not signed off. The figures below come from the RTL of commit f1741af (frozen since) and the flow as
+committed; each row names its run in runs/. The first full pass (route-1) reached a routed, filled and streamed
+database with no router marker, and the full `signoff run` on it passed 23 checks (equivalence, rtl, gate simulation,
+coverage, mutants, crossings, routing, DRC, LVS, grid, placement, macros, power and more) and failed on five, each
+listed in signoff/pending with its figure and cause.
 
 Closed:
 - Function: the bench passes all twelve runs against the reference model, with one block per 128 cycles under full and
   partial load; coverage is 100% of lines and 99.7% of branches; 28 of 30 mutants are caught overall and 18 of 20 in
-  control logic (`signoff run --only lock,design,bench,coverage,mutants`).
-- Floorplan, placement and the clock tree: detailed placement meets 0.909 ns at SS with ideal clocks (+70.8 ps), the
-  floorplan check and `signoff run --early` pass, and the tree holds clk skew to 41 ps at SS.
-- The project's own checks that can run before routing: gated flops, SLVT share, scan shift through all eight chains,
-  the four-state reset simulation, and the power ratios on the placed netlist.
+  control logic.
+- Setup at SS in both modes on extracted parasitics, DRC and LVS (ASAP7 stock-block rules), routing, equivalence,
+  crossings and gate-level simulation of the routed netlist.
+- The project's own checks: gated flops, SLVT share, scan shift through all eight chains, the four-state reset
+  simulation, the clock report and the floorplan check (on the placed database).
 
-Open:
-- Detailed routing of the first full pass had not finished when these figures were taken (1,363 router violations
-  after its second iteration), so there is no final database, GDS, SPEF or hand-off view yet, and the timing, layout,
-  decks, logic and gate-level checks of `signoff` have not run.
-- Setup after global routing misses by 9.9 ps on one clock-gating check in the FFT.
-- The power ratios are measured on the database after the clock tree with placement-estimated wires, not on the
-  routed netlist. The partial-load ratio is 59.6% against 60%, so the routed figure may miss.
+Open (signoff/pending):
+- Hold at FF misses by 8.8 ps on 45 scan-in endpoints. The scripted ECO (flow/eco.tcl) repairs it on the routed
+  database (+0.2 ps), but its result was not streamed out and signed off in this pass.
+- Static IR drop is 3.67% against 2%, at the east bank column under the keep-out, which only the M8/M9 straps feed.
+  It needs a denser grid there and a new run from the power grid.
+- Slew: two clock gates drive the ring macro's clock pins at 0.40 ns (0.32 allowed), and nine register clock pins
+  see 110 ps at TT (60 allowed).
+- The hand-off views (LEF, Liberty, SPEF and SDC set) have scripts but were not built in this pass, and `make signoff`
+  has not been run from a clean checkout.
 - Four mutants survive, each without any effect at the ports (the specification's Verification section lists them).
 
 ## Targets and results
@@ -40,17 +45,22 @@ Open:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Block rate, workload and partial | 128 cycles a block | 128 and 128 | bench, `+test=workload`, `+test=partial` |
-| Setup at SS, func, 0.909 ns | WNS >= 0 | +70.8 ps placed (ideal clocks), +16.5 ps after the tree, -9.9 ps at global route | place-1, cts-1, grt-1 |
-| Hold at FF | WNS >= 0 | repaired after the tree (5,748 buffers); not measured after routing | cts-1 |
-| Clock skew, clk at SS | ports within 5% or 30 ps | 41 ps over all sinks, insertion 543 to 585 ps | cts-1, `scripts/clock_report.tcl` |
-| Cells | about 50,000 | 44,580 at synthesis, 43,903 placed | synth-1, place-1 |
-| Utilization at start | 52% | 52% of the core at the floorplan, 55.4% placed, 59% after the tree | place-1, cts-1 |
-| SLVT share | at most 32% | 0% | `scripts/cell_stats.tcl` on synth-1 |
-| Flops behind clock gates | at least 90% | 98.5% | `scripts/cell_stats.tcl` on synth-1 |
-| Idle power / full load (TT) | at most 15% | 5.6% (1.88 of 33.51 mW) with the tree, 1.2% before it | `scripts/power.tcl` on cts-1 and place-1 |
-| Partial load / full load (TT) | at most 60% | 59.6% (19.97 of 33.51 mW) with the tree, 58.5% before it | `scripts/power.tcl` on cts-1 and place-1 |
-| Static IR drop | 2% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Setup at SS, func and shift, 0.909 ns, 5% OCV | slack >= 0 | +14.9 ps | route-1, signoff |
+| Hold at FF, both modes | slack >= 0 | -8.8 ps (45 endpoints); +0.2 ps after the ECO, not signed off | route-1, signoff; eco-1 |
+| Port skew at port registers | 5% of the period or 30 ps | 23.9 ps | route-1, signoff |
+| Clock skew and insertion, clk at SS | | 55 ps, 519 to 574 ps (macros 540 to 563) | route-1, `scripts/clock_report.tcl` |
+| Cells | about 50,000 | 44,580 at synthesis, 51,678 placed after the tree and repair | synth-1, route-1 |
+| Utilization | 52% at the start | 52% at the floorplan, 55.4% placed, 59.2% routed | place-1, route-1 |
+| SLVT share | at most 32% | 0.7% (377 of 51,676 cells) | route-1, `scripts/cell_stats.tcl` |
+| Flops behind clock gates | at least 90% | 98.5% | route-1, `scripts/cell_stats.tcl` |
+| Idle power / full load (TT) | at most 15% | 6.0% (2.08 of 34.40 mW) | route-1, `scripts/power.tcl` |
+| Partial load / full load (TT) | at most 60% | 59.7% (20.53 of 34.40 mW) | route-1, `scripts/power.tcl` |
+| Static IR drop | 2% per rail | 3.67% VDD, 3.52% VSS | route-1, signoff |
+| DRC, LVS | no error beyond a stock block's | pass, pass | route-1, signoff |
+| Router markers, antennas | none | 0, no antenna rules in the kit | route-1, signoff |
+
+Power figures are standard-cell power at TT with bench activity; the macros have typical-only Liberty, so every figure
+that includes them is an estimate.
 
 ## Building
 
