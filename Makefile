@@ -11,7 +11,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SETUP := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
-.PHONY: all synth floorplan pdn place repair detail cts grt route final gds views signoff early floorplan-check ci stats \
+.PHONY: all synth floorplan pdn place repair detail cts grt route eco final gds views signoff early floorplan-check ci stats \
 	power clean FORCE
 
 all: gds views
@@ -25,6 +25,7 @@ detail: $(BUILD)/6_detail.odb
 cts: $(BUILD)/7_cts.odb
 grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/9_eco.odb
 final: $(FINAL)
 gds: $(BUILD)/jerez_bis.gds
 views: $(BUILD)/views/jerez_bis_SS.lib $(BUILD)/views/jerez_bis_TT.lib $(BUILD)/views/jerez_bis_FF.lib
@@ -41,7 +42,8 @@ INPUTS_detail = flow/detail_place.tcl scripts/region_util.tcl scripts/picture.tc
 INPUTS_cts = flow/cts.tcl $(SETUP) $(BUILD)/6_detail.odb
 INPUTS_grt = flow/global_route.tcl $(SETUP) $(BUILD)/7_cts.odb
 INPUTS_route = flow/detail_route.tcl $(SETUP) $(BUILD)/8_grt.odb
-INPUTS_final = flow/final.tcl $(SETUP) $(BUILD)/9_route.odb
+INPUTS_eco = flow/eco.tcl $(SETUP) $(BUILD)/9_route.odb
+INPUTS_final = flow/final.tcl $(SETUP) $(BUILD)/9_eco.odb
 INPUTS_gds = flow/gds.py $(BUILD)/10_final.def
 INPUTS_views = flow/views.tcl $(SETUP) $(FINAL) $(BUILD)/10_final.spef
 
@@ -59,7 +61,8 @@ $(BUILD)/stamps/detail.sha: | $(BUILD)/5_repair.odb
 $(BUILD)/stamps/cts.sha: | $(BUILD)/6_detail.odb
 $(BUILD)/stamps/grt.sha: | $(BUILD)/7_cts.odb
 $(BUILD)/stamps/route.sha: | $(BUILD)/8_grt.odb
-$(BUILD)/stamps/final.sha: | $(BUILD)/9_route.odb
+$(BUILD)/stamps/eco.sha: | $(BUILD)/9_route.odb
+$(BUILD)/stamps/final.sha: | $(BUILD)/9_eco.odb
 $(BUILD)/stamps/gds.sha: | $(FINAL)
 $(BUILD)/stamps/views.sha: | $(FINAL)
 
@@ -95,6 +98,9 @@ ROUTE_THREADS ?= 8
 $(BUILD)/9_route.odb: $(BUILD)/stamps/route.sha
 	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl \
 		> $(BUILD)/logs/9_route.log 2>&1 || (tail -20 $(BUILD)/logs/9_route.log; exit 1)
+
+$(BUILD)/9_eco.odb: $(BUILD)/stamps/eco.sha
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/9_eco.log 2>&1 || (tail -20 $(BUILD)/logs/9_eco.log; exit 1)
 
 # The final stage also writes the DEF, netlist and SPEF next to its database.
 $(FINAL): $(BUILD)/stamps/final.sha

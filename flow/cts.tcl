@@ -26,46 +26,48 @@ foreach name {clk pclk} {
 
 # SRAM clock pins
 # The tree builder puts macros on the tree of the clock gates, which arrives well ahead of the registers around
-# them. Each SRAM clocked straight from the port gets a buffer of its own beside its clock pins instead, so the
-# builder balances that buffer as a gated branch. The ring is clocked through its own gates and is left alone.
+# them, and a gate that drives the ring directly leaves a slow edge at its pin. Each clock net of an SRAM gets a
+# buffer of its own beside the pins instead, so the builder balances that buffer as a gated branch.
 proc macro_clock_buffer {inst} {
     global block dbu
-    set pins {}
+    set by_net [dict create]
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
-                lappend pins $iterm
-            }
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk} && $net ne "NULL"} {
+            dict lappend by_net [$net getName] $iterm
         }
     }
-    if {[llength $pins] == 0} {
-        return
-    }
-    set root [[lindex $pins 0] getNet]
-    set name [string map {.macro {}} [$inst getName]].clock
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm Y] connect $net
+    set index 0
+    dict for {root_name pins} $by_net {
+        set root [$block findNet $root_name]
+        set name [string map {.macro {}} [$inst getName]].clock
+        if {[dict size $by_net] > 1} {
+            append name $index
+        }
+        incr index
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm Y] connect $net
 
-    # Beside the pins, outside the macro halo
-    lassign [[lindex $pins 0] getAvgXY] found x y
-    set box [$inst getBBox]
-    set outside [expr {round(3.0 * $dbu)}]
-    if {$x - [$box xMin] < [$box xMax] - $x} {
-        set x [expr {[$box xMin] - $outside - [[$buffer getMaster] getWidth]}]
-    } else {
-        set x [expr {[$box xMax] + $outside}]
+        # Beside the pins, outside the macro halo
+        lassign [[lindex $pins 0] getAvgXY] found x y
+        set box [$inst getBBox]
+        set outside [expr {round(3.0 * $dbu)}]
+        if {$x - [$box xMin] < [$box xMax] - $x} {
+            set x [expr {[$box xMin] - $outside - [[$buffer getMaster] getWidth]}]
+        } else {
+            set x [expr {[$box xMax] + $outside}]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "Clock: [$inst getName] on its own buffer from $root_name ([llength $pins] pins)"
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "Clock: [$inst getName] on its own buffer ([llength $pins] pins)"
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -79,6 +81,12 @@ estimate_parasitics -placement
 # LVT BUFx12 throughout, with wires estimated on M5 as routed.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# Long leaf wires
+# The free registers (unit resets, reset synchronizers) are few and spread over the die, and the builder hangs
+# them on leaf nets up to 100 um long, whose far ends exceed 60 ps of slew. Those wires are buffered here, and the
+# trim below balances the new stages with the rest.
+repair_clock_nets -max_wire_length 40
 
 # Skew trim
 # The builder balances gated branches against free ones only coarsely, so every branch is brought up to the

@@ -3,13 +3,18 @@
 set stage_corners {SS FF}
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_design $build_dir/9_route.odb
+load_design $build_dir/9_eco.odb
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
 # Fill
 # Plain fillers only, because decap cells placed after routing can break the spacing to existing wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills each gap with the threshold voltage of its neighbours, so every flavour is offered.
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -21,7 +26,7 @@ check_power_grid -net VSS
 report_design_area
 write_db $build_dir/10_final.odb
 write_def $build_dir/10_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_R} $build_dir/10_final.v
+write_verilog -remove_cells [concat $fillers $tap_cell] $build_dir/10_final.v
 
 # Timing on extracted parasitics
 # The kit has one set of extraction rules, so both corners read the same SPEF.

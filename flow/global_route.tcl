@@ -9,7 +9,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Routing layers
 # Signals and clocks stay on M2 to M7, because M8 and M9 carry the supply.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# Capacity
+# M2 and M3 are reduced further, so the router lifts long wires to M4 and above (15% used or less) and leaves the
+# lower layers to pin access, which is where the detailed router spends its time.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -34,7 +34,11 @@ puts "Views: $view_dir/${design}_$corner.lib"
 
 if {$corner eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-    write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_R} $view_dir/$design.v
+    set physical {}
+    foreach vt {L R SL} {
+        lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    }
+    write_verilog -remove_cells [concat $physical $tap_cell] $view_dir/$design.v
     file copy -force $build_dir/10_final.spef $view_dir/$design.spef
     file copy -force $sdc_func $view_dir/$design.sdc
     puts "Views: LEF, netlist, SPEF and SDC in $view_dir"

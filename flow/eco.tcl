@@ -1,0 +1,85 @@
+# Hold ECO on the routed database by threshold-voltage swaps
+# A cell of another flavour has the same footprint and pins, so the swaps need no routing. Each remaining hold
+# miss slows the cell nearest its endpoint that still has setup slack to spare, one flavour at a time (SLVT to
+# LVT to RVT), and timing is updated after each pass.
+
+set stage_corners {SS FF}
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_design $build_dir/9_route.odb
+unset_case_analysis [get_ports {scan_en test_mode}]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/9_eco.spef
+foreach corner $stage_corners {
+    read_spef -corner $corner $build_dir/9_eco.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Slower flavour of a master, or nothing
+proc slower_master {master} {
+    global db
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base vt]} {
+        return ""
+    }
+    set next [expr {$vt eq "SL" ? "L" : "R"}]
+    set found [$db findMaster $base$next]
+    return [expr {$found eq "NULL" ? "" : $found}]
+}
+
+# Setup slack kept on a swapped cell's output, in ps
+set setup_reserve 25.0
+set hold_target 1.0
+set swapped 0
+for {set pass 0} {$pass < 8} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        break
+    }
+    # The pins are taken first, because a slack query can free the paths.
+    set paths {}
+    foreach path_end $ends {
+        lappend paths [lrange [[$path_end path] pins] 1 end]
+    }
+    set chosen [dict create]
+    foreach pins $paths {
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} {
+                break
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isInputSignal] && [string match *DF* $master]} {
+                break
+            }
+            if {![$iterm isOutputSignal] || [dict exists $chosen [$inst getName]]} {
+                continue
+            }
+            if {[slower_master $master] eq "" || [get_property $pin slack_max] < $setup_reserve} {
+                continue
+            }
+            dict set chosen [$inst getName] $inst
+            break
+        }
+    }
+    dict for {name inst} $chosen {
+        $inst swapMaster [slower_master [[$inst getMaster] getName]]
+        incr swapped
+    }
+    puts "ECO: pass $pass, [llength $ends] hold endpoints under $hold_target ps, [dict size $chosen] cells slowed"
+    if {[dict size $chosen] == 0} {
+        break
+    }
+}
+puts "ECO: $swapped swaps"
+
+# The session's own slack after the swaps is not reported, because the swapped cells lose their annotated
+# parasitics here. The final stage extracts the database again and reports from that.
+write_db $build_dir/9_eco.odb
