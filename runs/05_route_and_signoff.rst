@@ -56,3 +56,21 @@ Our own scripts on route-1: scan shift passes through all eight chains (8,053 fl
 simulation passes, the clock report gives ``SS clk 519/548/574 skew 55 macros 540-563``, the SLVT share is 0.7%
 (377 of 51,676 cells) and 98.5% of flops are gated. The floorplan check fails on the final database because fill
 cells count toward its utilization (88%); it is meant for the placed database, where it passes.
+
+ECO on the routed database (eco-1)
+----------------------------------
+
+``flow/eco.tcl`` slows, one flavour at a time, the cell nearest each hold endpoint that still has setup slack to
+spare, so footprints and wires stay as routed. On route-1 it swapped 51 cells and its own timing ended at +0.2 ps at
+FF, with setup unchanged at +29.3 ps. A first ECO that inserted buffers started a full reroute and was stopped.
+
+Signoff's timing, logic, layout and deck checks on the swapped database (eco-1) read::
+
+    fail hold/func/FF: -0.002765 ns (at least 0), scan_in[0] to fft.stage2.delay.file.word[13].value[7]$_DFF_P_/SI;
+         2 of 17142 endpoints miss
+    fail gds/wires: 4 wires, vias or pins of the database are missing from the GDS: on M2 at 142.494 23.337 um, ...
+
+So the swaps took hold from 45 endpoints and -8.8 ps to 2 endpoints and -2.8 ps, both from the ``scan_in[0]`` port,
+which the ECO's endpoint search left out. The GDS streamed from the swapped database lost four M2 shapes, so LVS
+fails on eco-1, while route-1's GDS passes. We keep route-1 as the reference layout of this pass; eco-1 needs the port
+paths in the ECO and a fresh stream-out.

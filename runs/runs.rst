@@ -69,11 +69,14 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 51,678
    * - eco-1 (hold ECO on route-1)
      - f1741af
-     - routed database, not streamed out
-     - not signed off
-     - not signed off
-     - +0.2 (flow timing)
+     - swapped database and GDS
+     - +29.3 (flow timing)
+     - 0
+     - -2.8 (2 endpoints)
      - 0
      - not run
      - not measured
      - not counted
+
+eco-1 was judged by signoff's logic, timing, layout and deck checks only: hold -2.8 ps on 2 endpoints, and LVS fails on
+four M2 shapes missing from its GDS (runs/05).

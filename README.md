@@ -30,8 +30,11 @@ Closed:
   simulation, the clock report and the floorplan check (on the placed database).
 
 Open (signoff/pending):
-- Hold at FF misses by 8.8 ps on 45 scan-in endpoints. The scripted ECO (flow/eco.tcl) repairs it on the routed
-  database (+0.2 ps), but its result was not streamed out and signed off in this pass.
+- Hold at FF misses by 8.8 ps on 45 scan-in endpoints. The scripted swap ECO (flow/eco.tcl) leaves 2 endpoints at
+  -2.8 ps (eco-1), and the GDS streamed from it lost four M2 shapes, so route-1 stays the reference layout.
+- The committed flow is newer than the one that built route-1: the clock tree script now buffers the ring clock pins
+  and trims early branches, global routing repairs timing, and the final stage starts from the ECO database. These
+  changes were checked up to the clock tree on placement estimates only; a full rebuild with them has not been run.
 - Static IR drop is 3.67% against 2%, at the east bank column under the keep-out, which only the M8/M9 straps feed.
   It needs a denser grid there and a new run from the power grid.
 - Slew: two clock gates drive the ring macro's clock pins at 0.40 ns (0.32 allowed), and nine register clock pins
@@ -46,7 +49,7 @@ Open (signoff/pending):
 |---|---|---|---|
 | Block rate, workload and partial | 128 cycles a block | 128 and 128 | bench, `+test=workload`, `+test=partial` |
 | Setup at SS, func and shift, 0.909 ns, 5% OCV | slack >= 0 | +14.9 ps | route-1, signoff |
-| Hold at FF, both modes | slack >= 0 | -8.8 ps (45 endpoints); +0.2 ps after the ECO, not signed off | route-1, signoff; eco-1 |
+| Hold at FF, both modes | slack >= 0 | -8.8 ps (45 endpoints); -2.8 ps (2 endpoints) after the swap ECO | route-1 and eco-1, signoff |
 | Port skew at port registers | 5% of the period or 30 ps | 23.9 ps | route-1, signoff |
 | Clock skew and insertion, clk at SS | | 55 ps, 519 to 574 ps (macros 540 to 563) | route-1, `scripts/clock_report.tcl` |
 | Cells | about 50,000 | 44,580 at synthesis, 51,678 placed after the tree and repair | synth-1, route-1 |
