@@ -41,7 +41,7 @@ rtl, gate simulation, coverage, mutants, crossings, routing, DRC, LVS, grid, pla
      - ``apb_addr[1:0]`` and ``apb_enable``, now listed with their reason
    * - record
      - no row
-     - first run; a ``--record`` run writes ``runs/signoff.csv``
+     - first run; the ``--record`` run that followed wrote ``runs/signoff.csv``, and there structure and record pass
 
 Signoff's figures for route-1: setup slack +14.9 ps, hold slack -8.8 ps, clock latency 548 ps, clock skew 55 ps,
 port skew 23.9 ps, 51,678 placed cells (fill excluded), utilization 59.2%, wire length 275,465 um, power 61.8 mW of
