@@ -14,11 +14,12 @@ doc/design_review.rst.
 
 ## Status
 
-The block is not signed off. The figures below come from the RTL of commit f1741af (frozen since) and the flow as
-committed; each row names its run in runs/. The first full pass (route-1) reached a routed, filled and streamed
-database with no router marker, and the full `signoff run` on it passed 23 checks (equivalence, rtl, gate simulation,
-coverage, mutants, crossings, routing, DRC, LVS, grid, placement, macros, power and more) and failed on five, each
-listed in signoff/pending with its figure and cause.
+The block is not signed off. The figures below come from the RTL of commit f1741af (frozen since) and the layout
+route-1, which was built with the flow scripts of commit 5f403c5, its two clock pins moved inside the die by hand before
+detailed routing; each row names its run in runs/. Route-1 is a routed, filled and streamed database with no router
+marker. The full `signoff run` on it (figures in runs/signoff.csv) passed 24 checks (equivalence, rtl, gate
+simulation, coverage, mutants, crossings, structure, routing, DRC, LVS, grid, placement, macros, power and more) and
+failed on four: ir, slack (hold), clocks and electrical, each listed in signoff/pending with its figure and cause.
 
 Closed:
 - Function: the bench passes all twelve runs against the reference model, with one block per 128 cycles under full and
@@ -26,8 +27,9 @@ Closed:
   control logic.
 - Setup at SS in both modes on extracted parasitics, DRC and LVS (ASAP7 stock-block rules), routing, equivalence,
   crossings and gate-level simulation of the routed netlist.
-- The project's own checks: gated flops, SLVT share, scan shift through all eight chains, the four-state reset
-  simulation, the clock report and the floorplan check (on the placed database).
+- The project's own checks: the power ratios on the routed netlist, gated flops, SLVT share, scan shift through all
+  eight chains, the four-state reset simulation, the clock report and the floorplan check (on the placed database).
+- CI (`.ci/run`) passes in about 23.5 minutes on four threads, over the 20-minute aim, mostly in mutants.
 
 Open (signoff/pending):
 - Hold at FF misses by 8.8 ps on 45 scan-in endpoints. The scripted swap ECO (flow/eco.tcl) leaves 2 endpoints at
@@ -39,8 +41,8 @@ Open (signoff/pending):
   It needs a denser grid there and a new run from the power grid.
 - Slew: two clock gates drive the ring macro's clock pins at 0.40 ns (0.32 allowed), and nine register clock pins
   see 110 ps at TT (60 allowed).
-- The hand-off views (LEF, Liberty, SPEF and SDC set) have scripts but were not built in this pass, and `make signoff`
-  has not been run from a clean checkout.
+- The hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) were written once, from the ECO database, and
+  nothing has checked them against the layout. `make signoff` has not been run from a clean checkout.
 - Four mutants survive, each without any effect at the ports (the specification's Verification section lists them).
 
 ## Targets and results
