@@ -63,7 +63,7 @@ run or layout record that covers it. Serious findings are marked S and minor one
      - Read registers of 64 bits with a half chosen per lane make an 8:1 mux over 256 bits, not the 4:1 over 128 the
        requirements fix.
      - u and u' have the same parity, so the half is chosen when the 32-bit read registers load.
-     - ``+test=random`` with random offsets, and the crossbar path in the run record of the first placement
+     - ``+test=random`` with random offsets, and the crossbar path in the First placement run record
    * - R8
      - S
      - Offsets took effect at the next FFT start but a swap at the next block begun by the scheduler, about one block
@@ -76,7 +76,7 @@ run or layout record that covers it. Serious findings are marked S and minor one
      - Crossbar and lanes (16,200 cells, about 2,455 um2) in a 40 um channel reach 63% at synthesis and 76 to 89% after
        scan and repair, while the FFT side is at 33%.
      - C0 and C1 move to x 61 to 94 and B0/B2 to x 104, for a 54 um channel with about 5,500 um2 of rows.
-     - Utilization by region and congestion map in the run record of the first placement
+     - Utilization by region and congestion map in the First placement run record
    * - R10
      - S
      - With one sub-band off only the lanes fall to a quarter, so partial load comes to about 62.6% against 60%.
@@ -94,7 +94,7 @@ run or layout record that covers it. Serious findings are marked S and minor one
      - C0's read pins and C1's control pins faced a 4.75 um slot beside B0/B2, too narrow for the hold buffers at the
        macro inputs.
      - The move of R9 leaves a 10 um slot.
-     - Placement picture and hold repair report in the run record of the first placement
+     - Placement picture and hold repair report in the First placement run record
    * - R13
      - m
      - 4,000 repair and clock cells are too few, since hold buffers for 9,000 scan flops and at the macro inputs reach
