@@ -15,8 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
 set site_width 0.054
 
-# Outline from the synthesized area
-# Cell and macro area at the target utilization gives the core, at about 1.6 wide to 1 high.
+# Outline
+# The core is the frozen one from the setup. The utilization it gives this netlist is printed for the record.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,15 +28,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_target * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Outline: cells %.0f um2 + macros %.0f um2 = %.0f um2, at %.0f%% gives a core of %.0f um2" \
-    $cell_area $macro_area [expr {$cell_area + $macro_area}] [expr {100 * $core_utilization}] $core_target]
-puts [format "Outline: core %.2f x %.2f um (%.2f:1), die %.2f x %.2f um with a %.2f um margin" \
-    $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height $core_margin]
+puts [format "Outline: cells %.0f um2 + macros %.0f um2 = %.0f um2, %.1f%% of a core of %.0f um2" \
+    $cell_area $macro_area [expr {$cell_area + $macro_area}] \
+    [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] [expr {$core_width * $core_height}]]
+puts [format "Outline: core %.3f x %.3f um (%.2f:1), die %.3f x %.3f um (%.0f um2) with a %.2f um margin" \
+    $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height \
+    [expr {$die_width * $die_height}] $core_margin]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

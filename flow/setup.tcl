@@ -9,8 +9,12 @@ file mkdir $build_dir/reports
 
 # Floorplan targets
 # The keep-out is a square in the northeast corner, on M1 to M7, for the die's thermal sensor and process monitor.
+# The outline is fixed at RTL freeze: synth-1's 6,405 um2 of cells and 4,329 um2 of macros at 52% and 1.6:1.
+# Core width and height are whole sites and rows.
 set core_utilization 0.52
 set core_aspect 1.6
+set core_width 181.764
+set core_height 113.67
 set core_margin 2.16
 set keepout_fraction 0.06
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}

@@ -46,6 +46,13 @@ if {$utilization < $core_utilization - 0.02 || $utilization > $placed_utilizatio
     fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization}] \
         [expr {100 * ($core_utilization - 0.02)}] [expr {100 * $placed_utilization_max}]]
 }
+foreach {name measured frozen} [list "core width" [$core dx] $core_width "core height" [$core dy] $core_height \
+        "die width" [$die dx] [expr {$core_width + 2 * $core_margin}] \
+        "die height" [$die dy] [expr {$core_height + 2 * $core_margin}]] {
+    if {$measured != round($frozen * $dbu)} {
+        fail [format "%s %s um is not the frozen %.3f um" $name [um $measured] $frozen]
+    }
+}
 if {abs($aspect - $core_aspect) > 0.1} {
     fail [format "core aspect %.2f is not about %.1f" $aspect $core_aspect]
 }

@@ -62,3 +62,9 @@ against = "mean"
 [[goal]]
 figure = "bench_max_block_cycles"
 max = 128
+
+# Outline at RTL freeze: 52% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 21500
+max = 22100
