@@ -78,9 +78,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # Tree
-# LVT BUFx12 throughout, with wires estimated on M5 as routed.
+# LVT BUFx12 throughout, with wires estimated on M5 as routed. The builder pads the shallower gated branches and
+# the free registers' tree with delay buffers to the deepest nest (unit gate, then word gates). Built without that
+# padding (-no_insertion_delay), the tree reached 496 ps instead of 652 at SS and needed 402 hold buffers instead
+# of 4,400, but the trim then took 1,524 stages, against 281 stages and delay buffers here, mostly ahead of gates
+# that never stop. That cost 8.8 mW of clock power, too much for the partial-load limit.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets
 
 # Long leaf wires
 # The free registers (unit resets, reset synchronizers) are few and spread over the die, and the builder hangs
@@ -91,9 +95,11 @@ repair_clock_nets -max_wire_length 40
 # Skew trim
 # The builder balances gated branches against free ones only coarsely, so every branch is brought up to the
 # latest group at the slow corner by BUFx12 stages in front of its gate or buffer. A group is a set of sinks whose
-# arrivals lie within trim_spread, and no branch is ever made faster.
+# arrivals lie within trim_spread, and no branch is ever made faster. Registers that share a net with later
+# branches, such as the unit resets on the free tree, get stages of their own.
 set trim_spread 10.0
 set trim_stage 23.0
+set trim_cell BUFx12_ASAP7_75t_L
 set trim_count 0
 
 proc clock_kind {inst} {
@@ -145,6 +151,7 @@ proc sink_latencies {corner} {
 proc clock_node {pin_name kind net latencies} {
     set children {}
     set sinks {}
+    set sink_pins {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
@@ -156,6 +163,7 @@ proc clock_node {pin_name kind net latencies} {
             set key [string map {\\ {}} $name]
             if {[dict exists $latencies $key]} {
                 lappend sinks [dict get $latencies $key]
+                lappend sink_pins [list $name [dict get $latencies $key]]
             }
             continue
         }
@@ -164,7 +172,7 @@ proc clock_node {pin_name kind net latencies} {
             lappend children [clock_node $name $kind_here $output $latencies]
         }
     }
-    return [list $pin_name $kind $children $sinks]
+    return [list $pin_name $kind $children $sinks $sink_pins]
 }
 
 proc subtree_sinks {node} {
@@ -221,18 +229,27 @@ proc trim_plan {node target spread shift depth} {
         foreach child $children {
             set plan [concat $plan [trim_plan $child $target $spread $shift [expr {$depth + 1}]]]
         }
+
+        # Registers that share a net with later branches get stages of their own.
+        foreach entry [lindex $node 4] {
+            lassign $entry sink_pin latency
+            set delay [expr {$target - $latency - $shift}]
+            if {$delay > 0} {
+                lappend plan [list $sink_pin $delay]
+            }
+        }
     }
     return $plan
 }
 
 # Stages in front of a pin
 proc insert_stages {pin_name count} {
-    global block trim_count
+    global block trim_count trim_cell
     set split [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
     set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
     set net [$iterm getNet]
-    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster $trim_cell]
     lassign [$inst getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
         incr trim_count

@@ -35,7 +35,9 @@ proc slower_master {master} {
 
 # Setup slack kept on a swapped cell's output, in ps
 set setup_reserve 25.0
-set hold_target 1.0
+# Hold is repaired to 6 ps at FF, not to zero, because the top's flat timing reads hold inside a block 4 to 6 ps
+# worse than the block alone.
+set hold_target 6.0
 set swapped 0
 set swaps {}
 for {set pass 0} {$pass < 8} {incr pass} {

@@ -11,11 +11,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # Capacity
-# M2 and M3 are reduced further, so the router lifts long wires to M4 and above (15% used or less) and leaves the
-# lower layers to pin access, which is where the detailed router spends its time.
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
+# M2 and M3 are reduced further, so the router lifts long wires to M4 and above and leaves the lower layers to
+# pin access, which is where the detailed router spends its time. Route-2 had M2 at 0.5 and M3 at 0.4, used 49%
+# and 41% of them against 5 to 22% above, and 90% of its first detailed iteration's 15,152 markers were on M2
+# and M3.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.15
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.55
 global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -23,14 +25,15 @@ report_worst_slack -min -digits 1
 
 # Repair
 # Slew and capacitance first, then timing. Routed wires cost the clock-gate enables and the lane sums a few
-# picoseconds against the placement estimate. The margins are smaller than after the tree, since only
-# extraction is left. Legalizing the new buffers and routing their nets again moves the estimate once more:
-# on the trial build of this stage, hold went from +5.0 ps after the repair to -9.0 ps after the incremental
-# route. So the repair and the incremental route run twice, and the second pass starts from the rerouted nets.
+# picoseconds against the placement estimate. The setup margin is smaller than after the tree, since only
+# extraction is left. The hold margin of 12 ps covers the routed wires and leaves the 5 ps that the top needs.
+# Legalizing the new buffers and routing their nets again moves the estimate once more: on the trial build of
+# this stage, hold went from +5.0 ps after the repair to -9.0 ps after the incremental route. So the repair and
+# the incremental route run twice, and the second pass starts from the rerouted nets.
 repair_design
 for {set round 0} {$round < 2} {incr round} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
-    repair_timing -hold -hold_margin 8
+    repair_timing -hold -hold_margin 12
 
     # Moved and new cells are legalized and their nets routed again.
     global_route -start_incremental

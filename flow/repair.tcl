@@ -4,6 +4,15 @@
 set stage_corners SS
 source flow/setup.tcl
 load_design $build_dir/4_place.odb
+
+# Tie cells
+# Synthesis leaves one tie cell for each constant. Every load gets one of its own beside it instead (the SRAMs'
+# unused write-data pins too), so no tie net crosses the die or drives a slow edge.
+foreach {cell port} [concat $tie_lo $tie_hi] {
+    set lib_cell [lindex [get_lib_cells */$cell] 0]
+    set library [get_name [get_property $lib_cell library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
 estimate_parasitics -placement
 
 # Test inputs
