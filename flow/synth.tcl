@@ -60,6 +60,14 @@ clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 # Flip-flops keep their register names
 splitnets
 yosys rename -wire t:*DFF*
+
+# Constants across unit boundaries
+# A unit output that reduces to a constant (the two zero low bits of the first FFT stage) would otherwise reach the
+# unit that reads it only at flatten, after its gates are mapped. This runs after the flops are named because it
+# moves unused output ports off their drivers, which would leave the registers behind them unnamed.
+opt -hier
+
+# Flip-flop mapping
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 
@@ -91,7 +99,12 @@ tee -o $work_dir/units.txt stat -top $top {*}$stat_args
 flatten
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
+
+# Tie cells
+# One tie cell per constant pin keeps each tie next to its load. The clean step lets a tie drive an output port
+# directly, so no port buffer stays behind on the tie when the scan chains take over scan_out.
+hilomap -hicell {*}$tie_hi -locell {*}$tie_lo
+opt_clean
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # Reports and netlist
