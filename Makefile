@@ -94,7 +94,7 @@ $(BUILD)/8_grt.odb: $(BUILD)/stamps/grt.sha
 	$(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/8_grt.log 2>&1 || (tail -20 $(BUILD)/logs/8_grt.log; exit 1)
 
 # Detailed routing is the one stage that takes more threads.
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 $(BUILD)/9_route.odb: $(BUILD)/stamps/route.sha
 	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl \
 		> $(BUILD)/logs/9_route.log 2>&1 || (tail -20 $(BUILD)/logs/9_route.log; exit 1)

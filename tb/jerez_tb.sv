@@ -14,6 +14,9 @@ module jerez_tb;
   localparam longint FFT_DRAIN = 210;
   localparam longint RING_REUSE = 66;
 
+  // Throughput (interface document, Input stream)
+  localparam int BLOCK_CYCLES = 128;
+
   localparam bit [11:0] CTRL = 12'h000;
   localparam bit [11:0] OFFSET = 12'h004;
   localparam bit [11:0] RANGE0 = 12'h008;
@@ -981,17 +984,34 @@ module jerez_tb;
 
   // Steady-state block period and slot cadence of a matched phase
   task automatic report_block_cycles(int first, int last);
+    real input_mean;
+    real output_mean;
     real mean;
-    if (!phase_matched) return;
+    if (!phase_matched) begin
+      fail("block_cycles not measured, the outputs of the phase were not matched");
+      return;
+    end
     if (last - first < 4) begin
       fail("too few blocks for block_cycles");
       return;
     end
-    mean = real'(block_end_time[last] - block_end_time[first]) / real'(last - first);
+
+    // The ring and the spectrum store can hide a slow input or a slow output for a few blocks, so the figure is the
+    // slower of the two periods over the same blocks.
+    input_mean = real'(block_last_time[last] - block_last_time[first]) / real'(last - first);
+    output_mean = real'(block_end_time[last] - block_end_time[first]) / real'(last - first);
+    mean = (input_mean > output_mean) ? input_mean : output_mean;
     $display("steady state from %0d ns to %0d ns", int'(real'(block_end_time[first]) * period_ns),
              int'(real'(block_end_time[last]) * period_ns));
+    $display("block period over blocks %0d to %0d: %.2f cycles at the input, %.2f at the outputs", first, last,
+             input_mean, output_mean);
     if (mean == $floor(mean)) $display("FIGURE block_cycles %0d", int'(mean));
     else $display("FIGURE block_cycles %.2f", mean);
+
+    // Rate
+    if (mean > real'(BLOCK_CYCLES))
+      fail($sformatf("block_cycles %.2f over blocks %0d to %0d is above the limit of one block every %0d cycles",
+                     mean, first, last, BLOCK_CYCLES));
   endtask
 
   task automatic check_cadence(int first, int last);
