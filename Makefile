@@ -147,10 +147,13 @@ signoff: all
 	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; sh -c "$$check" || failed="$$failed [$$check]"; \
 	done; \
+	echo "== make handoff"; $(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
 ci:
 	.ci/run
+
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)

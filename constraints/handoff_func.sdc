@@ -1,0 +1,82 @@
+# Jerez-BIS functional mode for the top level (ps, fF)
+
+# Clocks
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_propagated_clock [all_clocks]
+
+# Test inputs
+# Scan enable and test mode are tied low by the top in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+# The clock ports take no driving cell. write_timing_model would add its delay to every arc of the timing views,
+# and the top would then see hold at the block about 25 ps better than it is.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 3 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take a wider derate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram7_64x256}]
+
+# Clock references
+# Port budgets count from the mean clock arrival at the block's registers. Each register below is clocked within
+# 0.5 ps of that mean at SS, TT and FF on route-2, so its clock pin serves as the reference at every corner.
+# From the clock port, with no driver and halfway between early and late arrival, the means are 601.1, 447.0
+# and 360.0 ps for clk and 274.5, 203.8 and 164.1 ps for pclk (SS, TT, FF).
+set core_reference [get_pins {output0.word[14].value[17]$_DFF_P_/CLK}]
+set bus_reference [get_pins {apb.published_config[31]$_SDFF_PP0_/CLK}]
+
+# Input stream, west edge
+set_input_delay -clock clk -reference_pin $core_reference -max 410 [get_ports {in_data* in_valid}]
+set_input_delay -clock clk -reference_pin $core_reference -min 0 [get_ports {in_data* in_valid}]
+set_output_delay -clock clk -reference_pin $core_reference -max 410 [get_ports in_ready]
+set_output_delay -clock clk -reference_pin $core_reference -min 0 [get_ports in_ready]
+
+# Sub-band outputs, east edge
+set_input_delay -clock clk -reference_pin $core_reference -max 360 [get_ports {out0_ready out1_ready}]
+set_input_delay -clock clk -reference_pin $core_reference -min 0 [get_ports {out0_ready out1_ready}]
+set_output_delay -clock clk -reference_pin $core_reference -max 360 [get_ports {out0_data* out0_valid out1_data* out1_valid}]
+set_output_delay -clock clk -reference_pin $core_reference -min 0 [get_ports {out0_data* out0_valid out1_data* out1_valid}]
+
+# APB, south edge
+set_input_delay -clock pclk -reference_pin $bus_reference -max 2500 [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
+set_input_delay -clock pclk -reference_pin $bus_reference -min 0 [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
+set_output_delay -clock pclk -reference_pin $bus_reference -max 2500 [get_ports {apb_rdata* apb_ready apb_slverr}]
+set_output_delay -clock pclk -reference_pin $bus_reference -min 0 [get_ports {apb_rdata* apb_ready apb_slverr}]
+
+# Crossings between clk and pclk
+# Only toggles, held data and status bits cross, each into a synchronizer or a register loaded after one.
+# A held word is sampled at least two core cycles after its toggle, so one core period bounds every path.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Resets
+# rst_n and presetn are asynchronous and reach only their reset synchronizers, so they get the crossing bound.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Scan ports
+# The chains carry no data in this mode, but each scan port keeps a budget on its own chain's clock so that every
+# port is timed. Chains 0 to 6 hold clk flops and chain 7 the pclk flops.
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -reference_pin $core_reference -max 360 $scan_core_in
+set_input_delay -clock clk -reference_pin $core_reference -min 0 $scan_core_in
+set_output_delay -clock clk -reference_pin $core_reference -max 360 $scan_core_out
+set_output_delay -clock clk -reference_pin $core_reference -min 0 $scan_core_out
+set_input_delay -clock pclk -reference_pin $bus_reference -max 2500 [get_ports {scan_in[7]}]
+set_input_delay -clock pclk -reference_pin $bus_reference -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock pclk -reference_pin $bus_reference -max 2500 [get_ports {scan_out[7]}]
+set_output_delay -clock pclk -reference_pin $bus_reference -min 0 [get_ports {scan_out[7]}]

@@ -1,0 +1,442 @@
+=====================
+Jerez-BIS integration
+=====================
+
+Jerez-BIS is a flat ASAP7 block with seven SRAM macros, clocked by ``clk`` at 1.1 GHz and ``pclk`` at 200 MHz.
+This note is for the owner of the level above, and goes with the hand-off package that ``make handoff`` writes to
+``build/jerez_bis/handoff``.
+
+Every figure names the run it comes from in the column "run". All of them come from route-2, the layout that the flow
+of commit 904ab2d built, whose sign-off run ended SIGNOFF OPEN with one open item (see Not checked), and from our own
+hand-off checks on that database. When the release layout is built, each row is to be replaced by the release run's
+figure.
+
+Package
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``jerez_bis.gds``
+     - layout, with the SRAM macros as empty cells of the kit's names
+   * - ``jerez_bis.lef``
+     - abstract: outline, signal pins, supply pins and obstructions
+   * - ``jerez_bis_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views, one corner each
+   * - ``jerez_bis.v``
+     - gate netlist without fill and tap cells
+   * - ``jerez_bis.spef``
+     - parasitics of the routed block
+   * - ``jerez_bis_func.sdc``, ``jerez_bis_shift.sdc``
+     - the block's constraints in each mode, with every value resolved
+   * - ``jerez_bis_power.txt``
+     - power and static drop, read from the sign-off report and the power script
+   * - ``integration.rst``
+     - this note
+
+Outline and pins
+================
+
+The outline is 186.084 um wide and 117.990 um high, with its origin at the lower left corner. Signal pins are
+0.024 um by 0.084 um shapes that touch the edge: on M4 at the west and east edges and on M5 at the south edge. The
+north edge has no pins, and no pin lies beside the keep-out. Positions are along the edge, in um from the origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 20 10
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span (um)
+     - run
+   * - west
+     - M4
+     - ``in_data[23:0]``, ``in_valid``, ``in_ready`` (26 pins)
+     - y 39.036 to 78.972
+     - route-2
+   * - east
+     - M4
+     - ``out1_valid``, ``out1_ready``, ``out1_data[31:0]``, ``out0_ready``, ``out0_valid``, ``out0_data[31:0]``
+       (68 pins)
+     - y 73.020 to 79.452
+     - route-2
+   * - south
+     - M5
+     - ``apb_*`` (81 pins)
+     - x 0.732 to 126.684
+     - route-2
+   * - south
+     - M5
+     - ``clk`` at x 98.556, ``pclk`` at x 99.516
+     -
+     - route-2
+   * - south
+     - M5
+     - ``rst_n`` at x 114.108, ``presetn`` at 115.452, ``test_mode`` at 116.508, ``scan_en`` at 2.460
+     -
+     - route-2
+   * - south
+     - M5
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 2.844 to 148.380
+     - route-2
+
+The exact place of every pin is in the LEF. ``scripts/check_lef.py`` compares each of them with the routed DEF.
+
+Keep-out
+========
+
+The northeast corner is kept free for the die's thermal sensor and process monitor. It is the square from x 149.634
+to 186.084 um and y 81.540 to 117.990 um (36.45 um on a side, 6% of the outline). The layout has no rows, cells,
+pins or M1 to M7 shapes there, and the abstract leaves it open on M1 to M7 and on the threshold-voltage implant
+layers. The top may place the sensor, the monitor and their wiring there on M1 to M7.
+
+M8 and M9 stay the block's over the whole outline, the keep-out included. The block's supply straps cross it on both
+layers, so the top must put no shape on M8 or M9 there.
+
+Supply
+======
+
+VDD and VSS are pins on M9. Each is nine straps, 1.6 um wide, that run the full height of the block. Below them the
+block's own grid has M8 straps across the full width, then M7 straps at 10.8 um, M6 at 5.4 um, M5 at 2.7 um, and
+M1 and M2 rails on every row. Every SRAM macro has its own M5 and M7 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 30
+
+   * - Layer
+     - Net
+     - Straps (centres in um)
+     - run
+   * - M9, vertical
+     - VDD
+     - x = 9.36 + 21.6 k, k = 0 to 8
+     - route-2
+   * - M9, vertical
+     - VSS
+     - x = 6.16 + 21.6 k, k = 0 to 8
+     - route-2
+   * - M8, horizontal
+     - VDD
+     - y = 9.36 + 10.8 k, k = 0 to 9
+     - route-2
+   * - M8, horizontal
+     - VSS
+     - y = 6.16 + 10.8 k, k = 0 to 10
+     - route-2
+
+The top connects to the M9 straps, which it can feed anywhere along their length. The M8 straps also end in pin
+shapes 0.04 um wide at the east and west edges, which the LEF repeats, but M8 is obstructed over the block and the
+drop below assumes a feed on M9.
+
+Static drop
+-----------
+
+The sign-off analysis is static and holds every M9 pin shape of a rail at the ideal supply. Drops add
+through the hierarchy, so the package, the bumps and the top's grid share what is left of the 2% limit on each rail
+(14 mV at 0.7 V).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 22 22 18
+
+   * - Rail
+     - Drop
+     - Share of VDD
+     - Left for the levels above
+     - Worst place
+     - run
+   * - VDD
+     - 10.3 mV
+     - 1.47%
+     - 0.53% (3.7 mV)
+     - ``spectrum.bank2.macro`` at (107.428, 44.160) um
+     - route-2, sign-off
+   * - VSS
+     - 11.0 mV
+     - 1.57%
+     - 0.43% (3.0 mV)
+     - ``spectrum.bank2.macro`` at (107.428, 44.160) um
+     - route-2, sign-off
+
+The macros draw only what their typical-only Liberty gives, so both drops are estimates.
+
+Clocks
+======
+
+``clk`` (909 ps in functional mode) and ``pclk`` (5 ns) are asynchronous to each other. Both take 10 ns in shift mode.
+They enter on M5 at the south edge, between the coefficient bank C1 and the lane channel. The insertion delays below
+run from the clock pin to the register and macro clock pins, as the timing views give them: nominal delays with
+no driver at the pin and no derate. The mean arrival at the registers, taken halfway between the early and the late
+arrival of each clock pin, is the point that the port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 24 24 16 16
+
+   * - Clock
+     - Corner
+     - Insertion, min to max (ps)
+     - Mean arrival at registers (ps)
+     - Reference register (ps)
+     - run
+   * - ``clk``
+     - SS
+     - 476.1 to 634.7
+     - 601.1
+     - 601.4
+     - route-2, check_views
+   * - ``clk``
+     - TT
+     - 358.4 to 470.4
+     - 447.0
+     - 447.2
+     - route-2, check_views
+   * - ``clk``
+     - FF
+     - 292.1 to 380.9
+     - 360.0
+     - 359.8
+     - route-2, check_views
+   * - ``pclk``
+     - SS
+     - 225.7 to 299.3
+     - 274.4
+     - 274.9
+     - route-2, check_views
+   * - ``pclk``
+     - TT
+     - 166.9 to 223.4
+     - 203.8
+     - 203.7
+     - route-2, check_views
+   * - ``pclk``
+     - FF
+     - 133.7 to 182.0
+     - 164.1
+     - 163.6
+     - route-2, check_views
+
+Sign-off times the block with a ``BUFx2_ASAP7_75t_R`` at the clock pins, which moves every arrival later. Its means
+are 639.9, 470.7 and 375.5 ps for ``clk`` and 282.7, 209.1 and 167.7 ps for ``pclk`` at SS, TT and FF (route-2,
+sign-off). The ``clk`` skew at SS is 144 ps, from about twenty early unit reset registers on the ungated root
+(route-2, ``scripts/clock_report.tcl``).
+
+The top's tree must allow for this insertion. The port budgets assume that the top's registers on the other side of
+each port are clocked about one mean arrival after the edge at the block's clock pin, as the block's own registers
+are. A top that clocks them earlier meets the hold arcs of the views with less than they need.
+
+Port budgets
+============
+
+Each input is captured in a flop next to its pin, except ``out0_ready`` and ``out1_ready``, which drive the port
+register load and the FIFO read directly. Each output comes from a flop next to its pin. The budgets below are the
+time outside the block, counted from the mean clock arrival at the block's registers, and the minimum delays are
+zero. The hand-off SDC names a reference register for each clock whose clock pin sits at that mean (within 0.5 ps
+on route-2), so the budgets hold at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 15 15
+
+   * - Edge
+     - Ports
+     - Clock
+     - func, each way
+     - shift, each way
+   * - west
+     - ``in_data``, ``in_valid``, ``in_ready``
+     - ``clk``
+     - 410 ps
+     - 3 ns
+   * - east
+     - ``out0_*``, ``out1_*``
+     - ``clk``
+     - 360 ps
+     - 3 ns
+   * - south
+     - ``apb_*``
+     - ``pclk``
+     - 2.5 ns
+     - 3 ns
+   * - south
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 360 ps
+     - 3 ns
+   * - south
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 2.5 ns
+     - 3 ns
+
+The block assumes a ``BUFx2_ASAP7_75t_R`` driving each data input, 3 fF on each output, and clock uncertainty of
+30 ps for setup and 8 ps for hold. The resets take one core period (909 ps) from the pin to their synchronizers,
+with no hold check. Crossings between ``clk`` and ``pclk`` are bounded by one core period inside the block. At the
+west edge 909 - 410 - 30 = 469 ps remain for the pin to the first flop, and at the east edge 519 ps.
+
+Resets
+======
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low, asserted asynchronously and released
+through three-flop synchronizers, so a pulse of any length takes effect and the domain stays in reset for three more
+cycles of its clock after the pin rises. The streams carry no block marker, so the input distributor and both
+DAC-side blocks must share ``rst_n`` with the engine and restart at a block boundary with it. ``presetn`` can be
+asserted alone. The table is taken from the interface document (Jerez-BIS interface, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Seen at
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - ``in_ready``
+     - low within two ``clk`` cycles and during reset, high again once the link is open and the configuration loaded
+     - unchanged until the link opens again, then low, because the defaults disable both sub-bands
+   * - ``out0_valid``, ``out1_valid``
+     - low within two ``clk`` cycles and during reset, and the bins in flight are lost
+     - unchanged, the blocks in flight finish
+   * - ``apb_ready``, ``apb_slverr``
+     - plain accesses complete, UPDATE and COMMIT end with ``apb_slverr``
+     - ``apb_ready`` low during reset, an access is held until the reset has ended
+   * - ``apb_rdata``
+     - registers unchanged, STATUS shows CORE_READY 0
+     - registers back to their reset values, staging word kept
+
+A sample or bin taken in the two cycles before ``in_ready`` or ``outs_valid`` falls is lost with its block. After
+``rst_n`` the first sample taken starts a block, and UPDATE and COMMIT are refused until CORE_READY is 1.
+
+APB
+===
+
+The slave decodes an access in its setup phase. At the first ``pclk`` edge with ``apb_sel`` high while it is idle,
+it captures ``apb_addr``, ``apb_write`` and ``apb_wdata``, and the access phase then works on the captured copy.
+``apb_enable`` is not read, and the netlist leaves it unconnected (no load in the views). A master must therefore
+hold address, direction and write data valid at the edge that ends the setup phase, which the APB protocol already
+requires, and may change them after it. ``apb_ready`` comes from a flop and is high only in the last access cycle,
+with ``apb_slverr`` valid in the same cycle. A plain register access completes in its first access cycle. UPDATE
+and COMMIT wait a few ``pclk`` cycles for the core, as the interface document (Jerez-BIS interface, section APB)
+describes. All APB ports have 2.5 ns outside the block in each direction.
+
+Scan
+====
+
+There are eight chains, stitched after global placement. Chains 0 to 6 hold ``clk`` flops (1,089 to 1,093 each)
+and chain 7 the ``pclk`` flops (422). No chain mixes the clocks, and the two reset synchronizers stay off the
+chains (route-2, ``build/jerez_bis/scan_chains.txt``). A shift through every chain passed in the project's
+simulation of the route-2 netlist (``scripts/scan_shift.sh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Effect
+   * - func
+     - 0
+     - 0
+     - normal operation, the top ties both low
+   * - shift
+     - 1
+     - 1
+     - all clock gates open, both resets held released, 10 ns clocks
+
+Power
+=====
+
+Power is at TT with bench activity. Cell figures come from the power script on the routed netlist. The macros have
+typical-only Liberty, so every figure that includes them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 26 30
+
+   * - Load
+     - Cells
+     - Macros (estimate)
+     - run
+   * - full (``+test=workload``)
+     - 34.90 mW
+     - 36.34 mW
+     - route-2, ``scripts/power.tcl``
+   * - partial (``+test=partial``)
+     - 20.87 mW
+     - 35.60 mW
+     - route-2, ``scripts/power.tcl``
+   * - idle (``+test=idle``)
+     - 2.31 mW
+     - 30.50 mW
+     - route-2, ``scripts/power.tcl``
+
+Idle is 6.6% and partial load 59.8% of full load in the cells. Sign-off's own figure for the workload run, macros
+included, is 62.13 mW (estimate), of which 48.15 mW is the macros and 0.98 mW leakage (route-2, sign-off).
+
+Timing views
+============
+
+Each corner's view is written by ``write_timing_model`` from the routed database and its SPEF, in an OpenROAD
+session that loads that corner alone, because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold at the top. The session reads the functional hand-off constraints without their
+driving cells, since the tool adds a port's driving cell to every arc from that port.
+
+The tool sets the constraints' derates, port delays and loads aside while it writes, so the views hold nominal
+delays. The top's own derates then act on the insertion and clock-to-output arcs, but not on the setup and hold
+arcs, which come out smaller than the block's own 5% derates would make them. ``scripts/check_views.tcl`` lists the
+difference at each corner, and the table gives the largest over the checked ports. The top should add the input
+figures as margin on the setup and hold arcs, or time the block flat from the netlist and SPEF. The clock-to-output
+figures are what the top's own 5% derate covers on those arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - ``clk`` inputs, setup and hold
+     - ``pclk`` inputs, setup and hold
+     - Clock to output, ``clk`` and ``pclk``
+     - run
+   * - SS
+     - up to 41.5 ps
+     - up to 41.4 ps
+     - up to 42.8 and 27.9 ps
+     - route-2, check_views
+   * - TT
+     - up to 29.9 ps
+     - up to 29.9 ps
+     - up to 31.2 and 20.1 ps
+     - route-2, check_views
+   * - FF
+     - up to 23.5 ps
+     - up to 23.4 ps
+     - up to 24.8 and 15.7 ps
+     - route-2, check_views
+
+The check compares each view with STA on the routed database at its corner, with the derates set aside as the tool
+does. It covers the insertion of both clocks, the setup and hold of 11 inputs (``in_valid``, ``in_data[0]``,
+``in_data[23]``, ``out0_ready``, ``out1_ready``, ``apb_sel``, ``apb_write``, ``apb_addr[2]``, ``apb_wdata[31]``,
+``scan_in[0]``, ``scan_in[7]``) for rising and falling data, and the clock-to-output of 9 outputs at their load. A
+figure passes within 2 ps or 0.5%, whichever is larger. On route-2 all 66 figures passed at each corner, and the
+largest difference was 0.39 ps.
+
+The views are of functional mode only. The LEF abstract is checked against the routed DEF by
+``scripts/check_lef.py`` for the outline, every pin's name, direction, layer, shape and edge, the supply pins, the
+obstructions and the keep-out, which holds no cell, wire or via on M1 to M7 in the layout.
+
+Not checked
+===========
+
+* The views against flat timing of a top. The check compares each view with the block's own STA only.
+* Shift mode in the views, which have no arcs for it.
+* The drop with the top's real supply feed. Sign-off holds every M9 pin shape at the ideal supply.
+* The macros' timing and power beyond their typical-only Liberty, which the block derates by 10% at every corner.
+* The GDS against the LEF. The LEF is compared with the DEF that the GDS is streamed from.
+* The one open sign-off item of route-2: twelve gate inputs on the tie-low net in ``fft.stage2`` reach a slew of
+  0.61 ns against 0.32 ns. It does not touch any port.
