@@ -98,3 +98,15 @@ reason = "APB reset, asserted asynchronously and released through its synchroniz
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]", "apb_enable"]
 reason = "registers are word-addressed, so the byte address bits are ignored; the slave answers from the setup phase and APB always follows a setup phase with its access phase, so PENABLE adds nothing the slave needs"
+
+# Faults of our own
+# A one-cycle stall per block at the input must fail the rate in both loaded runs.
+[[fault]]
+name = "slow_block_workload"
+patch = "tests/faults/slow_block.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "slow_block_partial"
+patch = "tests/faults/slow_block.patch"
+fails = "bench:run/test=partial"
