@@ -62,6 +62,124 @@ if {[file extension $input] eq ".odb" && [file exists $spef]} {
     estimate_parasitics -placement
 }
 
+# Clock network
+# Every instance with a model gets its place in the clock network, traced from the clock ports through buffers,
+# inverters and clock gates (CLK to GCLK). Once the tree is built its nets have sig type CLOCK, and the trace then
+# stays on them and must reach them all. A buffer or inverter whose output drives nothing is a dummy load.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets [$net getName] 1
+    }
+}
+set pending {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [$block findBTerm [get_full_name $source]]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            error "clock [get_name $clock] has no connected port in $input"
+        }
+        set net [$port getNet]
+        if {[dict size $clock_nets] > 0 && ![dict exists $clock_nets [$net getName]]} {
+            error "clock port [$port getName] drives [$net getName], which is no clock net"
+        }
+        lappend pending $net "clock tree above gates"
+    }
+}
+if {[llength $pending] == 0} {
+    error "no clock ports in $sdc_func"
+}
+set reached {}
+set place {}
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net side]
+    if {[dict exists $reached [$net getName]]} {
+        continue
+    }
+    dict set reached [$net getName] 1
+    if {$side eq "clock tree above gates"} {
+        set registers "registers, ungated clock"
+    } else {
+        set registers "registers, gated clock"
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [dict exists $place [$inst getName]]} {
+            continue
+        }
+        set output NULL
+        if {[string match ICG* [$master getName]]} {
+            set output [[$inst findITerm GCLK] getNet]
+            set next "clock tree below gates"
+            dict set place [$inst getName] "clock gates"
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+            foreach candidate [$inst getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set output [$candidate getNet]
+                }
+            }
+            set next $side
+            set loads 0
+            if {$output ne "NULL"} {
+                set loads [llength [$output getBTerms]]
+                foreach load [$output getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                    }
+                }
+            }
+            if {$loads == 0} {
+                set output NULL
+                dict set place [$inst getName] "dummy clock loads"
+            } else {
+                dict set place [$inst getName] $side
+            }
+        } else {
+            dict set place [$inst getName] $registers
+        }
+        if {$output ne "NULL" && ([dict size $clock_nets] == 0 || [dict exists $clock_nets [$output getName]])} {
+            lappend pending $output $next
+        }
+    }
+}
+foreach name [dict keys $clock_nets] {
+    if {![dict exists $reached $name]} {
+        error "clock net $name is not reached from the clock ports"
+    }
+}
+
+# Instance list for the breakdown
+# Name, cell, macro or standard cell, and place in the clock network. Taps and fillers have no signal pin and
+# no power, so they are left out.
+set modelled {}
+set instances [open $work_dir/instances.txt w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $modelled [$master getName]]} {
+        dict set modelled [$master getName] 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL"} {
+                dict set modelled [$master getName] 1
+            }
+        }
+    }
+    if {![dict get $modelled [$master getName]]} {
+        continue
+    }
+    set kind cell
+    if {[$master isBlock]} {
+        set kind macro
+    }
+    set clock_place "other logic"
+    if {[dict exists $place [$inst getName]]} {
+        set clock_place [dict get $place [$inst getName]]
+    }
+    puts $instances [join [list [$inst getName] [$master getName] $kind $clock_place] "\t"]
+}
+close $instances
+
 # Cell models
 # Yosys derives every cell but the clock gate from the Liberty, and the clock gate has a model of its own.
 set models $work_dir/cells.v
@@ -93,6 +211,7 @@ set sim $sim_dir/power_sim
 # Each run is first played whole, and it must pass. The testbench prints the steady state of the two loaded
 # runs and the quiet period of the idle run, which give the window, cut to at most 2 us.
 set report [open $work_dir/power.txt w]
+set cells [get_cells *]
 foreach {run marker} {workload "steady state" partial "steady state" idle idle} {
     set log [exec $sim +test=$run +period_ns=0.909 2>@1]
     set lines [lsearch -all -inline -not -regexp [split [string trim $log] "\n"] {^- }]
@@ -116,6 +235,7 @@ foreach {run marker} {workload "steady state" partial "steady state" idle idle} 
     file delete $vcd
     report_power > $work_dir/$run.power.txt
     report_power -format json -digits 6 > $work_dir/$run.power.json
+    report_power -instances $cells -format json -digits 6 > $work_dir/$run.instances.json
 
     set file [open $work_dir/$run.power.json]
     set json [read $file]
@@ -138,8 +258,18 @@ set idle_ratio [expr {$power(idle) / $power(workload)}]
 set partial_ratio [expr {$power(partial) / $power(workload)}]
 puts $report [format "idle    %5.1f%% of full load (limit 15%%)" [expr {100 * $idle_ratio}]]
 puts $report [format "partial %5.1f%% of full load (limit 60%%)" [expr {100 * $partial_ratio}]]
+
+# Breakdown by unit and by clock network
+puts $report ""
+puts $report [exec python3 scripts/power_breakdown.py $work_dir workload partial idle 2>@1]
 close $report
-puts [exec cat $work_dir/power.txt]
+
+# The report goes to the log line by line, because OpenROAD garbles a single write of more than 4 kB there.
+set file [open $work_dir/power.txt]
+foreach line [split [string trimright [read $file] "\n"] "\n"] {
+    puts $line
+}
+close $file
 if {$idle_ratio > 0.15 || $partial_ratio > 0.60} {
     puts "POWER FAIL"
     exit 1
