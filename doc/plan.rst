@@ -579,11 +579,15 @@ Size
      - 7
      - 4,329
 
-The first synthesis is expected at about 7,000 um2 of standard cells, and the outline is derived again from that run.
-At 52% starting utilization the core needs (7,000 + 4,329) / 0.52 = 21,790 um2. At an aspect ratio of 1.6:1 the width
-is sqrt(21,790 x 1.6) = 186.7 um, so the core is 187 x 117 um. The keep-out is 6% of that, 1,313 um2, which rounds to a
-36 x 36 um square at the northeast corner (x 151 to 187, y 81 to 117). It holds no rows, cells, pins or M1 to M7
-shapes, and only the M8 and M9 straps cross it. Outside the keep-out the utilization is 11,329 / 20,583 = 55%.
+The outline was fixed at RTL freeze from the first synthesis (synth-1), which gave 6,405 um2 of standard cells. At
+52% starting utilization the core needs (6,405 + 4,329) / 0.52 = 20,643 um2. At an aspect ratio of 1.6:1 the width
+is sqrt(20,643 x 1.6) = 181.7 um, which is 3,366 sites of 0.054 um (181.764 um), and the height is 421 rows of
+0.27 um (113.670 um). With a 2.16 um margin on every side the die is 186.084 x 117.990 um (21,956 um2). The floorplan
+takes these dimensions as constants, so a later synthesis setting can't move the outline that the top level plans
+around. The keep-out is 6% of the die, 1,317 um2, which rounds up to a 36.45 um square at the northeast corner
+(x 149.63 to 186.08, y 81.54 to 117.99). It holds no rows, cells, pins or M1 to M7 shapes, and only the M8 and M9
+straps cross it. Outside the keep-out the core has 20,661 - 1,176 = 19,485 um2, so the starting utilization there is
+10,734 / 19,485 = 55%.
 
 Placement
 ---------
