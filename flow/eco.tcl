@@ -38,17 +38,26 @@ set setup_reserve 25.0
 # Hold is repaired to 6 ps at FF, not to zero, because the top's flat timing reads hold inside a block 4 to 6 ps
 # worse than the block alone.
 set hold_target 6.0
+
+# Sign-off takes each port budget from the register nearest the mean clock arrival, chosen in a session of one
+# corner, while this session loads SS and FF and may choose another. On route-3 that moved apb_addr[3] to
+# apb.index_held[1] from -3.3 ps in sign-off to +11.0 ps here, so paths from input ports are repaired to 20 ps.
+set port_hold_target 20.0
 set swapped 0
 set swaps {}
 for {set pass 0} {$pass < 8} {incr pass} {
-    set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
-    if {[llength $ends] == 0} {
-        break
-    }
-    # The pins are taken first, because a slack query can free the paths.
+    # The pins are taken from each query before the next, because a timing query can free the paths.
     set paths {}
-    foreach path_end $ends {
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 \
+            -endpoint_path_count 1] {
         lappend paths [lrange [[$path_end path] pins] 1 end]
+    }
+    foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -slack_max $port_hold_target \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        lappend paths [lrange [[$path_end path] pins] 1 end]
+    }
+    if {[llength $paths] == 0} {
+        break
     }
     set chosen [dict create]
     foreach pins $paths {
@@ -78,7 +87,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
         $inst swapMaster $to
         incr swapped
     }
-    puts "ECO: pass $pass, [llength $ends] hold endpoints under $hold_target ps, [dict size $chosen] cells slowed"
+    puts "ECO: pass $pass, [llength $paths] hold paths under $hold_target ps (ports $port_hold_target ps), [dict size $chosen] cells slowed"
     if {[dict size $chosen] == 0} {
         break
     }
