@@ -30,11 +30,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 
 # Clock references
 # Port budgets count from the mean clock arrival at the block's registers. Each register below is clocked within
-# 0.5 ps of that mean at SS, TT and FF on route-2, so its clock pin serves as the reference at every corner.
-# From the clock port, with no driver and halfway between early and late arrival, the means are 601.1, 447.0
-# and 360.0 ps for clk and 274.5, 203.8 and 164.1 ps for pclk (SS, TT, FF).
-set core_reference [get_pins {output0.word[14].value[17]$_DFF_P_/CLK}]
-set bus_reference [get_pins {apb.published_config[31]$_SDFF_PP0_/CLK}]
+# 0.5 ps of that mean at SS, TT and FF on route-3, so its clock pin serves as the reference at every corner.
+# From the clock port, with no driver and halfway between early and late arrival, the means are 545.3, 405.2
+# and 326.1 ps for clk and 292.7, 217.2 and 175.0 ps for pclk (SS, TT, FF).
+set core_reference [get_pins {lane3.product[1][14]$_DFF_P_/CLK}]
+set bus_reference [get_pins {apb.req_config[4]$_DFF_P_/CLK}]
 
 # Input stream, west edge
 set_input_delay -clock clk -reference_pin $core_reference -max 410 [get_ports {in_data* in_valid}]

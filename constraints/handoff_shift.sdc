@@ -29,8 +29,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 
 # Clock references
 # The same registers as in functional mode, each clocked at the mean clock arrival of its clock.
-set core_reference [get_pins {output0.word[14].value[17]$_DFF_P_/CLK}]
-set bus_reference [get_pins {apb.published_config[31]$_SDFF_PP0_/CLK}]
+set core_reference [get_pins {lane3.product[1][14]$_DFF_P_/CLK}]
+set bus_reference [get_pins {apb.req_config[4]$_DFF_P_/CLK}]
 
 # Ports
 # Chains 0 to 6 hold clk flops and chain 7 the pclk flops, so each scan port is timed on its own chain's clock.

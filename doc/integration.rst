@@ -6,10 +6,10 @@ Jerez-BIS is a flat ASAP7 block with seven SRAM macros, clocked by ``clk`` at 1.
 This note is for the owner of the level above, and goes with the hand-off package that ``make handoff`` writes to
 ``build/jerez_bis/handoff``.
 
-Every figure names the run it comes from in the column "run". All of them come from route-2, the layout that the flow
-of commit 904ab2d built, whose sign-off run ended SIGNOFF OPEN with one open item (see Not checked), and from our own
-hand-off checks on that database. When the release layout is built, each row is to be replaced by the release run's
-figure.
+Every figure names the run it comes from in the column "run" or beside it. They come from route-3, the layout that
+the flow of commit bfb15f0 built from a clean clone, from its sign-off run and the project's scripts after it, and
+from our own hand-off checks on that database. The sign-off run of route-3 ended SIGNOFF FAIL, so the block is
+not signed off (see Not checked), and its partial-load power misses the project's limit (see Power).
 
 Package
 =======
@@ -57,35 +57,36 @@ north edge has no pins, and no pin lies beside the keep-out. Positions are along
      - M4
      - ``in_data[23:0]``, ``in_valid``, ``in_ready`` (26 pins)
      - y 39.036 to 78.972
-     - route-2
+     - route-3
    * - east
      - M4
-     - ``out1_valid``, ``out1_ready``, ``out1_data[31:0]``, ``out0_ready``, ``out0_valid``, ``out0_data[31:0]``
-       (68 pins)
-     - y 73.020 to 79.452
-     - route-2
+     - ``out0_data[31:0]``, ``out0_valid``, ``out0_ready``, ``out1_data[31:0]``, ``out1_valid``, ``out1_ready``
+       (68 pins, interleaved)
+     - y 71.772 to 79.452
+     - route-3
    * - south
      - M5
      - ``apb_*`` (81 pins)
-     - x 0.732 to 126.684
-     - route-2
+     - x 0.732 to 124.860
+     - route-3
    * - south
      - M5
      - ``clk`` at x 98.556, ``pclk`` at x 99.516
      -
-     - route-2
+     - route-3
    * - south
      - M5
-     - ``rst_n`` at x 114.108, ``presetn`` at 115.452, ``test_mode`` at 116.508, ``scan_en`` at 2.460
+     - ``rst_n`` at x 120.348, ``presetn`` at 121.596, ``test_mode`` at 122.076, ``scan_en`` at 2.652
      -
-     - route-2
+     - route-3
    * - south
      - M5
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x 2.844 to 148.380
-     - route-2
+     - x 2.940 to 173.532
+     - route-3
 
-The exact place of every pin is in the LEF. ``scripts/check_lef.py`` compares each of them with the routed DEF.
+The exact place of every pin is in the LEF. ``scripts/check_lef.py`` compares each of them with the routed DEF, and
+on route-3 found all 197 signal pins in both (26 west, 68 east, 103 south).
 
 Keep-out
 ========
@@ -116,19 +117,19 @@ M1 and M2 rails on every row. Every SRAM macro has its own M5 and M7 straps.
    * - M9, vertical
      - VDD
      - x = 9.36 + 21.6 k, k = 0 to 8
-     - route-2
+     - route-3
    * - M9, vertical
      - VSS
      - x = 6.16 + 21.6 k, k = 0 to 8
-     - route-2
+     - route-3
    * - M8, horizontal
      - VDD
      - y = 9.36 + 10.8 k, k = 0 to 9
-     - route-2
+     - route-3
    * - M8, horizontal
      - VSS
      - y = 6.16 + 10.8 k, k = 0 to 10
-     - route-2
+     - route-3
 
 The top connects to the M9 straps, which it can feed anywhere along their length. The M8 straps also end in pin
 shapes 0.04 um wide at the east and west edges, which the LEF repeats, but M8 is obstructed over the block and the
@@ -156,13 +157,13 @@ through the hierarchy, so the package, the bumps and the top's grid share what i
      - 1.47%
      - 0.53% (3.7 mV)
      - ``spectrum.bank2.macro`` at (107.428, 44.160) um
-     - route-2, sign-off
+     - route-3, sign-off
    * - VSS
      - 11.0 mV
      - 1.57%
      - 0.43% (3.0 mV)
      - ``spectrum.bank2.macro`` at (107.428, 44.160) um
-     - route-2, sign-off
+     - route-3, sign-off
 
 The macros draw only what their typical-only Liberty gives, so both drops are estimates.
 
@@ -170,62 +171,54 @@ Clocks
 ======
 
 ``clk`` (909 ps in functional mode) and ``pclk`` (5 ns) are asynchronous to each other. Both take 10 ns in shift mode.
-They enter on M5 at the south edge, between the coefficient bank C1 and the lane channel. The insertion delays below
-run from the clock pin to the register and macro clock pins, as the timing views give them: nominal delays with
-no driver at the pin and no derate. The mean arrival at the registers, taken halfway between the early and the late
-arrival of each clock pin, is the point that the port budgets count from.
+They enter on M5 at the south edge. The insertion delays below run from the clock pin to the register and macro
+clock pins, as the timing views give them: nominal delays with no driver at the pin and no derate. The mean arrival
+at the registers, taken halfway between the early and the late arrival of each clock pin, is the point that the port
+budgets count from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 24 24 16 16
+   :widths: 12 12 28 28 20
 
    * - Clock
      - Corner
      - Insertion, min to max (ps)
      - Mean arrival at registers (ps)
-     - Reference register (ps)
      - run
    * - ``clk``
      - SS
-     - 476.1 to 634.7
-     - 601.1
-     - 601.4
-     - route-2, check_views
+     - 510.4 to 575.7
+     - 545.3
+     - route-3, check_views
    * - ``clk``
      - TT
-     - 358.4 to 470.4
-     - 447.0
-     - 447.2
-     - route-2, check_views
+     - 378.6 to 431.0
+     - 405.2
+     - route-3, check_views
    * - ``clk``
      - FF
-     - 292.1 to 380.9
-     - 360.0
-     - 359.8
-     - route-2, check_views
+     - 304.7 to 349.9
+     - 326.1
+     - route-3, check_views
    * - ``pclk``
      - SS
-     - 225.7 to 299.3
-     - 274.4
-     - 274.9
-     - route-2, check_views
+     - 259.0 to 327.3
+     - 292.7
+     - route-3, check_views
    * - ``pclk``
      - TT
-     - 166.9 to 223.4
-     - 203.8
-     - 203.7
-     - route-2, check_views
+     - 192.5 to 242.7
+     - 217.2
+     - route-3, check_views
    * - ``pclk``
      - FF
-     - 133.7 to 182.0
-     - 164.1
-     - 163.6
-     - route-2, check_views
+     - 155.6 to 195.6
+     - 175.0
+     - route-3, check_views
 
 Sign-off times the block with a ``BUFx2_ASAP7_75t_R`` at the clock pins, which moves every arrival later. Its means
-are 639.9, 470.7 and 375.5 ps for ``clk`` and 282.7, 209.1 and 167.7 ps for ``pclk`` at SS, TT and FF (route-2,
-sign-off). The ``clk`` skew at SS is 144 ps, from about twenty early unit reset registers on the ungated root
-(route-2, ``scripts/clock_report.tcl``).
+are 581.3, 427.3 and 340.7 ps for ``clk`` and 301.0, 222.5 and 178.7 ps for ``pclk`` at SS, TT and FF (route-3,
+sign-off). The skew at SS is 50 ps for ``clk`` and 59 ps for ``pclk`` (route-3, ``scripts/clock_report.tcl``).
 
 The top's tree must allow for this insertion. The port budgets assume that the top's registers on the other side of
 each port are clocked about one mean arrival after the edge at the block's clock pin, as the block's own registers
@@ -237,8 +230,35 @@ Port budgets
 Each input is captured in a flop next to its pin, except ``out0_ready`` and ``out1_ready``, which drive the port
 register load and the FIFO read directly. Each output comes from a flop next to its pin. The budgets below are the
 time outside the block, counted from the mean clock arrival at the block's registers, and the minimum delays are
-zero. The hand-off SDC names a reference register for each clock whose clock pin sits at that mean (within 0.5 ps
-on route-2), so the budgets hold at every corner.
+zero. The hand-off SDC names a reference register for each clock whose clock pin sits at that mean, so the budgets
+hold at every corner. The check of the views fails when a reference is more than 5 ps from the mean at any corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 11 11 11 11
+
+   * - Clock
+     - Reference register
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - run
+   * - ``clk``
+     - ``lane3.product[1][14]$_DFF_P_``
+     - +0.11
+     - +0.17
+     - -0.17
+     - route-3, check_views
+   * - ``pclk``
+     - ``apb.req_config[4]$_DFF_P_``
+     - +0.26
+     - -0.22
+     - -0.44
+     - route-3, check_views
+
+The figures are each reference's clock arrival less the mean of its clock. The registers used on route-2
+(``output0.word[14].value[17]$_DFF_P_`` and ``apb.published_config[31]$_SDFF_PP0_``) are clocked 12.9 ps and 1.4 ps
+after the mean at TT on route-3, and were replaced.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +349,8 @@ Scan
 
 There are eight chains, stitched after global placement. Chains 0 to 6 hold ``clk`` flops (1,089 to 1,093 each)
 and chain 7 the ``pclk`` flops (422). No chain mixes the clocks, and the two reset synchronizers stay off the
-chains (route-2, ``build/jerez_bis/scan_chains.txt``). A shift through every chain passed in the project's
-simulation of the route-2 netlist (``scripts/scan_shift.sh``).
+chains (route-3, ``build/jerez_bis/scan_chains.txt``). A shift through every chain passed in the project's
+simulation of the route-3 netlist, with no mismatch over 9,699 bits (``scripts/scan_shift.sh``).
 
 .. list-table::
    :header-rows: 1
@@ -364,20 +384,22 @@ typical-only Liberty, so every figure that includes them is an estimate.
      - Macros (estimate)
      - run
    * - full (``+test=workload``)
-     - 34.90 mW
+     - 35.50 mW
      - 36.34 mW
-     - route-2, ``scripts/power.tcl``
+     - route-3, ``scripts/power.tcl``
    * - partial (``+test=partial``)
-     - 20.87 mW
+     - 21.50 mW
      - 35.60 mW
-     - route-2, ``scripts/power.tcl``
+     - route-3, ``scripts/power.tcl``
    * - idle (``+test=idle``)
-     - 2.31 mW
+     - 2.68 mW
      - 30.50 mW
-     - route-2, ``scripts/power.tcl``
+     - route-3, ``scripts/power.tcl``
 
-Idle is 6.6% and partial load 59.8% of full load in the cells. Sign-off's own figure for the workload run, macros
-included, is 62.13 mW (estimate), of which 48.15 mW is the macros and 0.98 mW leakage (route-2, sign-off).
+Idle is 7.6% of full load in the cells, within its 15% limit. Partial load is 60.6% of full load in the cells, above
+its 60% limit, so route-3 misses the partial-load power goal and the power script fails on it. Sign-off's own figure
+for the workload run, macros included, is 62.59 mW (estimate), of which 48.15 mW is the macros and 0.98 mW leakage
+(route-3, sign-off).
 
 Timing views
 ============
@@ -404,31 +426,32 @@ figures are what the top's own 5% derate covers on those arcs.
      - Clock to output, ``clk`` and ``pclk``
      - run
    * - SS
-     - up to 41.5 ps
-     - up to 41.4 ps
-     - up to 42.8 and 27.9 ps
-     - route-2, check_views
+     - up to 38.8 ps
+     - up to 43.3 ps
+     - up to 38.8 and 28.0 ps
+     - route-3, check_views
    * - TT
-     - up to 29.9 ps
-     - up to 29.9 ps
-     - up to 31.2 and 20.1 ps
-     - route-2, check_views
+     - up to 27.9 ps
+     - up to 31.3 ps
+     - up to 27.8 and 20.3 ps
+     - route-3, check_views
    * - FF
-     - up to 23.5 ps
-     - up to 23.4 ps
-     - up to 24.8 and 15.7 ps
-     - route-2, check_views
+     - up to 21.9 ps
+     - up to 24.8 ps
+     - up to 21.7 and 16.1 ps
+     - route-3, check_views
 
 The check compares each view with STA on the routed database at its corner, with the derates set aside as the tool
 does. It covers the insertion of both clocks, the setup and hold of 11 inputs (``in_valid``, ``in_data[0]``,
 ``in_data[23]``, ``out0_ready``, ``out1_ready``, ``apb_sel``, ``apb_write``, ``apb_addr[2]``, ``apb_wdata[31]``,
 ``scan_in[0]``, ``scan_in[7]``) for rising and falling data, and the clock-to-output of 9 outputs at their load. A
-figure passes within 2 ps or 0.5%, whichever is larger. On route-2 all 66 figures passed at each corner, and the
-largest difference was 0.39 ps.
+figure passes within 2 ps or 0.5%, whichever is larger. On route-3 all 66 figures passed at each corner, and the
+largest difference was 0.28 ps.
 
 The views are of functional mode only. The LEF abstract is checked against the routed DEF by
 ``scripts/check_lef.py`` for the outline, every pin's name, direction, layer, shape and edge, the supply pins, the
-obstructions and the keep-out, which holds no cell, wire or via on M1 to M7 in the layout.
+obstructions and the keep-out, which holds no cell, wire or via on M1 to M7 in the layout. On route-3 it passed
+with no failure, over 262,896 cells and 2,283,550 wire and via shapes.
 
 Not checked
 ===========
@@ -438,5 +461,9 @@ Not checked
 * The drop with the top's real supply feed. Sign-off holds every M9 pin shape at the ideal supply.
 * The macros' timing and power beyond their typical-only Liberty, which the block derates by 10% at every corner.
 * The GDS against the LEF. The LEF is compared with the DEF that the GDS is streamed from.
-* The one open sign-off item of route-2: twelve gate inputs on the tie-low net in ``fft.stage2`` reach a slew of
-  0.61 ns against 0.32 ns. It does not touch any port.
+* The three failed sign-off checks of route-3. In slack, one hold path misses at every corner in both modes, from
+  ``apb_addr[3]`` to ``apb.index_held[1]$_DFF_P_`` by 3.7 ps at SS, 2.1 ps at TT and 3.3 ps at FF. It starts at
+  a port, so the top must not rely on the zero minimum input delay of ``apb_addr[3]`` until a layout closes it. In
+  electrical, the six pending rows kept for the tie-low slew of route-2 now cover nothing and must be removed from
+  the sign-off configuration. In record, the wire length of 283,480 um differs from the recorded 291,560 um by more
+  than the 5,830 um allowed.
