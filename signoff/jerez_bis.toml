@@ -110,3 +110,20 @@ fails = "bench:run/test=workload"
 name = "slow_block_partial"
 patch = "tests/faults/slow_block.patch"
 fails = "bench:run/test=partial"
+
+# Committed hand-off views, written by flow/views.tcl from the routed database
+[[rebuilt]]
+committed = "views/jerez_bis.lef"
+built = "build/jerez_bis/views/jerez_bis.lef"
+
+[[rebuilt]]
+committed = "views/jerez_bis_SS.lib"
+built = "build/jerez_bis/views/jerez_bis_SS.lib"
+
+[[rebuilt]]
+committed = "views/jerez_bis_TT.lib"
+built = "build/jerez_bis/views/jerez_bis_TT.lib"
+
+[[rebuilt]]
+committed = "views/jerez_bis_FF.lib"
+built = "build/jerez_bis/views/jerez_bis_FF.lib"
