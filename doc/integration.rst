@@ -461,9 +461,9 @@ Not checked
 * The drop with the top's real supply feed. Sign-off holds every M9 pin shape at the ideal supply.
 * The macros' timing and power beyond their typical-only Liberty, which the block derates by 10% at every corner.
 * The GDS against the LEF. The LEF is compared with the DEF that the GDS is streamed from.
-* The three failed sign-off checks of route-3. In slack, one hold path misses at every corner in both modes, from
-  ``apb_addr[3]`` to ``apb.index_held[1]$_DFF_P_`` by 3.7 ps at SS, 2.1 ps at TT and 3.3 ps at FF. It starts at
-  a port, so the top must not rely on the zero minimum input delay of ``apb_addr[3]`` until a layout closes it. In
-  electrical, the six pending rows kept for the tie-low slew of route-2 now cover nothing and must be removed from
-  the sign-off configuration. In record, the wire length of 283,480 um differs from the recorded 291,560 um by more
-  than the 5,830 um allowed.
+* Route-3's sign-off failed one hold path at every corner, from ``apb_addr[3]`` to ``apb.index_held[1]$_DFF_P_``
+  (3.7 ps at SS, 3.3 ps at FF). Route-3b, the ECO pass on the same routed database, closes it at +0.27 ps at FF and
+  leaves setup at +1.9 ps at SS on ``out1_ready`` to ``output1.word[0].gate_word.gate/ENA``. Both are paths from
+  ports, so the top should keep some margin on the minimum input delay of ``apb_addr`` and on the maximum input delay
+  of ``out1_ready`` until a layout restores the block's own 5 ps. The committed views are route-3b's; the figures
+  above are route-3's, which route-3b changes only by its 58 cell swaps.

@@ -97,8 +97,39 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 0 router markers, DRC pass
      - 12,199 (7,870 cells, 4,329 macros)
      - 52,482
+   * - t5, t7, t8 (tree trials on route-2's and route-3's placements)
+     - f1741af
+     - clock tree; t8 to global route and the power script
+     - t8: +11.5 at global route
+     - 0
+     - t8: +7.1 at global route
+     - 0 (t8)
+     - not run
+     - t8: 12,351 (design area)
+     - not counted
+   * - route-3 (clean build of bfb15f0, ECO, full sign-off)
+     - f1741af
+     - GDS, views, ``signoff run`` and own scripts
+     - +20.3
+     - 0
+     - -3.7 (one port path, at every corner)
+     - 0
+     - 0 router markers, DRC pass
+     - 12,332 (8,003 cells, 4,329 macros)
+     - 53,838
+   * - route-3b (ECO pass of route-3 at 0766132, full sign-off)
+     - f1741af
+     - GDS, views, ``signoff run`` and own scripts
+     - +1.9
+     - 0
+     - +0.27
+     - 0
+     - 0 router markers, DRC pass
+     - 12,332 (8,003 cells, 4,329 macros)
+     - 53,838
 
 eco-1 was judged by signoff's logic, timing, layout and deck checks only: hold -2.8 ps on 2 endpoints, and LVS fails on
 four M2 shapes missing from its GDS (runs/05).
 
-try-1 is recorded in runs/07 and route-2 in runs/08. Route-2's hold figure is after the scripted ECO (2 swaps).
+try-1 is recorded in runs/07, route-2 in runs/08, the tree trials in runs/09 and route-3 in runs/10. Route-2's hold
+figure is after the scripted ECO (2 swaps), route-3's after 18 swaps and route-3b's after 58.
