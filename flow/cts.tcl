@@ -78,8 +78,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Tree
-# LVT BUFx12 throughout, with wires estimated on M5 as routed. The builder pads the shallower gated branches and
-# the free registers' tree with delay buffers to the deepest nest (unit gate, then word gates). Built without that
+# LVT BUFx12 for the branches, with wires estimated on M5 as routed. The builder pads the shallower gated
+# branches and the free registers' tree with delay buffers to the deepest nest (unit gate, then word gates). Built without that
 # padding (-no_insertion_delay), the tree reached 496 ps instead of 652 at SS and needed 402 hold buffers instead
 # of 4,400, but the trim then took 1,524 stages, against 281 stages and delay buffers here, mostly ahead of gates
 # that never stop. That cost 8.8 mW of clock power, too much for the partial-load limit.
@@ -92,14 +92,36 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 # trim below balances the new stages with the rest.
 repair_clock_nets -max_wire_length 40
 
+# Delay stages
+# The builder's delay buffers are BUFx12 in chains, where each drives one buffer input. A BUFx4 there has about
+# the same delay at a third of the power, and these stages never stop, so each one that drives a single buffer is
+# swapped. The trim below measures the tree again after the swap. Route-3, with BUFx12 stages, read 60.5% at
+# partial load on its global route (limit 60%); with BUFx4 stages the same placement read 59.2%, since the tree
+# above the gates fell from 2.13 to 1.34 mW.
+set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set loads [lsearch -all -inline -not -exact [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+        expr {[$iterm isOutputSignal] ? "" : [[[$iterm getInst] getMaster] getName]}
+    }] ""]
+    if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} {
+        $inst swapMaster $delay_cell
+        incr swapped
+    }
+}
+puts "Clock: $swapped delay buffers swapped to [$delay_cell getName]"
+
 # Skew trim
 # The builder balances gated branches against free ones only coarsely, so every branch is brought up to the
-# latest group at the slow corner by BUFx12 stages in front of its gate or buffer. A group is a set of sinks whose
+# latest group at the slow corner by BUFx4 stages in front of its gate or buffer. A group is a set of sinks whose
 # arrivals lie within trim_spread, and no branch is ever made faster. Registers that share a net with later
 # branches, such as the unit resets on the free tree, get stages of their own.
 set trim_spread 10.0
-set trim_stage 23.0
-set trim_cell BUFx12_ASAP7_75t_L
+set trim_stage 25.0
+set trim_cell BUFx4_ASAP7_75t_L
 set trim_count 0
 
 proc clock_kind {inst} {
