@@ -44,8 +44,8 @@ the repair stage runs ``repair_tie_fanout`` so that every tie sits beside its lo
 
 ``fft.stage2`` fell from 550 to 524 cells. The 8,059 register names are unchanged, and every register that a
 crossing entry of the sign-off configuration names is still there. The netlists were not proved equal to each
-other here (a Yosys induction run was stopped after 16 minutes); sign-off's equivalence and RTL checks on route-3
-are the proof.
+other here (a Yosys induction run was stopped after 16 minutes). Sign-off's equivalence check (final netlist
+against this synthesis) and its RTL check (final netlist against the RTL) passed on route-3 (runs/10).
 
 Clock tree
 ----------

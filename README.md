@@ -35,17 +35,20 @@ Closed:
 - Clock slew, port skew (20 ps on clk, 16 ps on pclk at SS), static drop (1.47% VDD, 1.57% VSS against 2%),
   routing, DRC, LVS (ASAP7 stock-block rules), grid, macros, placement, crossings, constraints, exceptions and the
   frozen outline (21,956 um2, goal 21,500 to 22,100).
-- The project's own checks on route-3: scan shift through all eight chains, the four-state reset simulation, the
-  clock report, SLVT share, gated flops, idle power and the floorplan check.
-- The hand-off package (`make handoff`): the LEF leaves the keep-out open and matches the routed DEF, and each
-  corner's Liberty matches STA on the routed database (scripts/check_lef.py, scripts/check_views.tcl, on route-3).
+- The project's own checks on route-3 and again on route-3b: scan shift through all eight chains, the four-state
+  reset simulation, the clock report, SLVT share, gated flops, idle power and the floorplan check.
+- The hand-off package (`make handoff`, built by route-3b's `make signoff`): the LEF leaves the keep-out open and
+  matches the routed DEF, and each corner's Liberty matches STA on the routed database (scripts/check_lef.py,
+  scripts/check_views.tcl: 0 failures at SS, TT and FF). The committed views are route-3b's, and sign-off's rebuilt
+  check passed 4 of 4 against that build.
 - CI (`.ci/run`) runs coverage as well and passed in 936 s at commit ba86eec on a loaded machine.
 
 Open:
 - Partial-load power is 60.6% of full load at TT on route-3, against at most 60% (route-2 59.8%), under
   `power_partial` in signoff/pending. The clock tree above the unit gates draws 2.1 mW at every load, most of it in
-  BUFx12 delay-buffer and trim chains that never stop. Commit 155b1d4 makes those stages BUFx4, which read 59.2% on
-  route-3's placement at global route (runs/09); it has not been routed, and the tree of this commit is route-3's.
+  BUFx12 delay-buffer and trim chains that never stop. Commit 56aa15f (after the figures' commit 0766132) makes those
+  stages BUFx4, which read 59.2% on route-3's placement at global route (runs/09). It has not been routed, and a build
+  of this checkout reruns the flow from the clock tree, so its figures and views will differ from those below.
 - The hold margin for the top is not there: route-3b's worst hold is +0.27 ps at FF on `apb_addr[3]` to
   `apb.index_held[1]`, and its worst setup +1.9 ps at SS on `out1_ready` to a word clock gate in `output1`. Sign-off
   takes port budgets from a reference register that it picks in a session of one corner, and the ECO's two-corner
