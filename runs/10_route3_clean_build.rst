@@ -182,3 +182,11 @@ The port-path repair fixed the hold miss but took the setup margin of ``out1_rea
 more than its 25 ps reserve, and it left the FF hold at +0.27 ps where the flow read +6.4 ps. Both come from the
 same cause: sign-off takes each port budget from a reference register that it picks in a session of one corner, and
 the ECO's session with SS and FF loaded picks another. The next ECO should time the port paths one corner at a time.
+
+A ``signoff run --record`` on route-3b's build, with its own output folder, ended::
+
+    SIGNOFF PASS jerez_bis: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and wrote runs/signoff.csv. The project's scripts on route-3b all passed but the power script (partial load 60.6%,
+idle 7.6%), and ``make handoff`` built the package with both hand-off checks at 0 failures.
+

@@ -5,11 +5,11 @@ jerez_bis,core_area_um2,20661.1
 jerez_bis,die_area_um2,21956.1
 jerez_bis,excepted_endpoints,1040
 jerez_bis,exceptions,16
-jerez_bis,hold_slack_ns,-0.003702
+jerez_bis,hold_slack_ns,0.000268
 jerez_bis,max_delays_ns,0.909
 jerez_bis,period_ns,0.909
-jerez_bis,power_mw,62.5862
-jerez_bis,setup_slack_ns,0.020316
+jerez_bis,power_mw,62.5859
+jerez_bis,setup_slack_ns,0.001904
 jerez_bis,synth_cells,44736
 jerez_bis,timed_endpoints,34919
 jerez_bis,wire_length_um,283476

@@ -20,8 +20,10 @@ The figures below come from the RTL of commit f1741af (frozen since) and the lay
 built from a fresh clone of commit bfb15f0 with an empty build folder, and its ECO pass route-3b, a `make signoff` at
 commit 0766132 that went on from route-3's routed database and reran the hold ECO and every later stage (runs/10).
 Route-3's sign-off failed one hold path by 3.7 ps; route-3b's ended SIGNOFF FAIL with 29 checks passed and only
-`record` failed, because its ECO moved the setup slack from the recorded +20.3 ps to +1.9 ps. The recorded figures
-in runs/signoff.csv are route-3b's, from a `--record` run on the same build.
+`record` failed, because its ECO moved the setup slack from the recorded +20.3 ps to +1.9 ps. A `--record` run on
+the same build then ended `SIGNOFF PASS jerez_bis: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+record`, and its figures are in runs/signoff.csv. That is not the one-pass clean run the block needs, and the
+partial-load power fails the project's power script, so the block is not signed off.
 
 Closed:
 - Function: the bench passes all its runs against the reference model, and the workload and partial runs now fail
