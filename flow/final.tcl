@@ -3,7 +3,13 @@
 set stage_corners {SS FF}
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_design $build_dir/9_eco.odb
+# The ECO's parasitics come before the constraints, so that the port budgets count from the register that
+# sign-off takes. The ECO changed no wire, and this stage's own extraction is read once the fill is placed.
+load_design $build_dir/9_eco.odb {
+    foreach corner $stage_corners {
+        read_spef -corner $corner $build_dir/9_eco.spef
+    }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 

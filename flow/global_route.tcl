@@ -3,23 +3,27 @@
 set stage_corners {SS FF}
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_design $build_dir/7_cts.odb
+
+# The global route and its parasitics come before the constraints, so that the port budgets count from the
+# register that is nearest the mean arrival on routed wires, as in sign-off. Read before any parasitics, the
+# constraints took a register up to 17 ps away from it on route-3.
+load_design $build_dir/7_cts.odb {
+    # Routing layers
+    # Signals and clocks stay on M2 to M7, because M8 and M9 carry the supply.
+    set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+    # Capacity
+    # M2 and M3 are reduced further, so the router lifts long wires to M4 and above and leaves the lower layers
+    # to pin access, which is where the detailed router spends its time. Route-2 had M2 at 0.5 and M3 at 0.4,
+    # used 49% and 41% of them against 5 to 22% above, and 90% of its first detailed iteration's 15,152 markers
+    # were on M2 and M3.
+    set_global_routing_layer_adjustment [join $signal_layers -] 0.15
+    set_global_routing_layer_adjustment M2 0.65
+    set_global_routing_layer_adjustment M3 0.55
+    global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
-
-# Routing layers
-# Signals and clocks stay on M2 to M7, because M8 and M9 carry the supply.
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-
-# Capacity
-# M2 and M3 are reduced further, so the router lifts long wires to M4 and above and leaves the lower layers to
-# pin access, which is where the detailed router spends its time. Route-2 had M2 at 0.5 and M3 at 0.4, used 49%
-# and 41% of them against 5 to 22% above, and 90% of its first detailed iteration's 15,152 markers were on M2
-# and M3.
-set_global_routing_layer_adjustment [join $signal_layers -] 0.15
-set_global_routing_layer_adjustment M2 0.65
-set_global_routing_layer_adjustment M3 0.55
-global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -verbose
-estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

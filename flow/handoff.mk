@@ -2,7 +2,7 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_SDC = constraints/handoff_func.sdc constraints/handoff_shift.sdc
+HANDOFF_SDC = $(BUILD)/views/handoff_func.sdc $(BUILD)/views/handoff_shift.sdc
 SIGNOFF_REPORT ?= build/signoff/jerez_bis/report.json
 POWER_REPORT ?= $(BUILD)/power/10_final/power.txt
 VIEW_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/jerez_bis_$(corner).lib)
@@ -21,17 +21,21 @@ handoff: $(HANDOFF_CHECKS) \
 # Input stamps
 # The views are written from the hand-off constraints, so they are written again when those change. The view
 # sessions and the checks read files that the typical session writes beside its Liberty.
-INPUTS_handoff_sdc = $(HANDOFF_SDC)
-$(VIEW_LIBS): $(BUILD)/stamps/handoff_sdc.sha
+INPUTS_handoff_sdc = flow/handoff_sdc.tcl constraints/handoff_func.sdc.in constraints/handoff_shift.sdc.in \
+	$(SETUP) $(FINAL) $(BUILD)/10_final.spef
+$(BUILD)/stamps/handoff_sdc.sha: | $(FINAL)
+INPUTS_view_sdc = $(HANDOFF_SDC)
+$(BUILD)/stamps/view_sdc.sha: | $(HANDOFF_SDC)
+$(VIEW_LIBS): $(BUILD)/stamps/view_sdc.sha
 
 INPUTS_handoff_lef = scripts/check_lef.py $(BUILD)/views/jerez_bis.lef $(BUILD)/10_final.def
 $(BUILD)/stamps/handoff_lef.sha: | $(BUILD)/views/jerez_bis_TT.lib
 
-INPUTS_handoff_views_SS = scripts/check_views.tcl $(SETUP) constraints/handoff_func.sdc \
+INPUTS_handoff_views_SS = scripts/check_views.tcl $(SETUP) $(BUILD)/views/handoff_func.sdc \
 	$(BUILD)/views/jerez_bis_SS.lib $(FINAL) $(BUILD)/10_final.spef
-INPUTS_handoff_views_TT = scripts/check_views.tcl $(SETUP) constraints/handoff_func.sdc \
+INPUTS_handoff_views_TT = scripts/check_views.tcl $(SETUP) $(BUILD)/views/handoff_func.sdc \
 	$(BUILD)/views/jerez_bis_TT.lib $(FINAL) $(BUILD)/10_final.spef
-INPUTS_handoff_views_FF = scripts/check_views.tcl $(SETUP) constraints/handoff_func.sdc \
+INPUTS_handoff_views_FF = scripts/check_views.tcl $(SETUP) $(BUILD)/views/handoff_func.sdc \
 	$(BUILD)/views/jerez_bis_FF.lib $(FINAL) $(BUILD)/10_final.spef
 $(BUILD)/stamps/handoff_views_SS.sha: | $(BUILD)/views/jerez_bis_SS.lib
 $(BUILD)/stamps/handoff_views_TT.sha: | $(BUILD)/views/jerez_bis_TT.lib
@@ -69,9 +73,15 @@ $(HANDOFF)/jerez_bis.lef $(HANDOFF)/jerez_bis.v: $(HANDOFF)/jerez_bis.%: $(BUILD
 	@mkdir -p $(@D)
 	cp $(BUILD)/views/jerez_bis.$* $@
 
-$(HANDOFF)/jerez_bis_%.sdc: constraints/handoff_%.sdc
+$(HANDOFF)/jerez_bis_%.sdc: $(BUILD)/views/handoff_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Hand-off constraints
+# The reference registers of the port budgets are taken from the routed block, so both modes are written together.
+$(HANDOFF_SDC) &: $(BUILD)/stamps/handoff_sdc.sha
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/handoff_sdc.tcl > $(BUILD)/logs/handoff_sdc.log 2>&1 || (tail -20 $(BUILD)/logs/handoff_sdc.log; exit 1)
 
 $(HANDOFF)/integration.rst: doc/integration.rst
 	@mkdir -p $(@D)

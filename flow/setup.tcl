@@ -54,13 +54,26 @@ proc empty_match {command code result operation} {
 
 # Design load
 # Every stage starts from the previous stage's database, except the floorplan, which links the netlist.
-proc load_design {input} {
+# The port budgets take their reference register from the clock arrivals at the moment the constraints are read
+# (at_mean_arrival), so a stage that times routed parasitics passes the script that makes them as before_sdc,
+# and the constraints are read after it, as sign-off reads its parasitics before the constraints. Read the
+# other way, route-3's hold ECO took a register 17 ps later than sign-off's at FF and read a port path
+# 17 ps better than sign-off did.
+proc load_design {input {before_sdc ""}} {
     global design sdc_func dont_use rc_file clock_layer
     if {[file extension $input] eq ".odb"} {
         read_db $input
     } else {
         read_verilog $input
         link_design $design
+    }
+    set_dont_use $dont_use
+
+    # The kit estimates clock wires at 51 ohm/um, but our trunk is on M5 at about 19.
+    source $rc_file
+    set_wire_rc -clock -layer $clock_layer
+    if {$before_sdc ne ""} {
+        uplevel #0 $before_sdc
     }
 
     # Every name in the constraints must match, so an empty lookup stops the stage.
@@ -71,11 +84,6 @@ proc load_design {input} {
     foreach lookup {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         trace remove execution $lookup leave empty_match
     }
-    set_dont_use $dont_use
-
-    # The kit estimates clock wires at 51 ohm/um, but our trunk is on M5 at about 19.
-    source $rc_file
-    set_wire_rc -clock -layer $clock_layer
 }
 
 # Macros by role

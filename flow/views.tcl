@@ -13,7 +13,7 @@ file mkdir $view_dir
 # Constraints without port drivers
 # write_timing_model adds a port's driving cell to every arc from that port, which the top would count a second
 # time with its own driver. The views are written from the hand-off constraints with no driving cell at all.
-set handoff_sdc constraints/handoff_func.sdc
+set handoff_sdc $view_dir/handoff_func.sdc
 set view_sdc $view_dir/func_undriven.sdc
 set source [open $handoff_sdc]
 set target [open $view_sdc w]
