@@ -6,10 +6,12 @@ Jerez-BIS is a flat ASAP7 block with seven SRAM macros, clocked by ``clk`` at 1.
 This note is for the owner of the level above, and goes with the hand-off package that ``make handoff`` writes to
 ``build/jerez_bis/handoff``.
 
-Every figure names the run it comes from in the column "run" or beside it. They come from route-3, the layout that
-the flow of commit bfb15f0 built from a clean clone, from its sign-off run and the project's scripts after it, and
-from our own hand-off checks on that database. The sign-off run of route-3 ended SIGNOFF FAIL, so the block is
-not signed off (see Not checked), and its partial-load power misses the project's limit (see Power).
+Every figure names the run it comes from in the column "run" or beside it. They come from route-4, the layout that
+``make signoff`` built in one pass from a clean clone of commit bcaa798, from its sign-off run and the project's
+scripts after it, and from our own hand-off checks on that database. Route-4's outline, pins and supply grid, and
+so its LEF abstract, are byte for byte route-3's. Its sign-off run failed only the comparison of the committed
+timing views, which were then route-3b's; the views in the repository are now route-4's (see Not checked for the
+release run).
 
 Package
 =======
@@ -57,36 +59,36 @@ north edge has no pins, and no pin lies beside the keep-out. Positions are along
      - M4
      - ``in_data[23:0]``, ``in_valid``, ``in_ready`` (26 pins)
      - y 39.036 to 78.972
-     - route-3
+     - route-4
    * - east
      - M4
      - ``out0_data[31:0]``, ``out0_valid``, ``out0_ready``, ``out1_data[31:0]``, ``out1_valid``, ``out1_ready``
        (68 pins, interleaved)
      - y 71.772 to 79.452
-     - route-3
+     - route-4
    * - south
      - M5
      - ``apb_*`` (81 pins)
      - x 0.732 to 124.860
-     - route-3
+     - route-4
    * - south
      - M5
      - ``clk`` at x 98.556, ``pclk`` at x 99.516
      -
-     - route-3
+     - route-4
    * - south
      - M5
      - ``rst_n`` at x 120.348, ``presetn`` at 121.596, ``test_mode`` at 122.076, ``scan_en`` at 2.652
      -
-     - route-3
+     - route-4
    * - south
      - M5
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - x 2.940 to 173.532
-     - route-3
+     - route-4
 
 The exact place of every pin is in the LEF. ``scripts/check_lef.py`` compares each of them with the routed DEF, and
-on route-3 found all 197 signal pins in both (26 west, 68 east, 103 south).
+on route-4 found all 197 signal pins in both (26 west, 68 east, 103 south).
 
 Keep-out
 ========
@@ -117,19 +119,19 @@ M1 and M2 rails on every row. Every SRAM macro has its own M5 and M7 straps.
    * - M9, vertical
      - VDD
      - x = 9.36 + 21.6 k, k = 0 to 8
-     - route-3
+     - route-4
    * - M9, vertical
      - VSS
      - x = 6.16 + 21.6 k, k = 0 to 8
-     - route-3
+     - route-4
    * - M8, horizontal
      - VDD
      - y = 9.36 + 10.8 k, k = 0 to 9
-     - route-3
+     - route-4
    * - M8, horizontal
      - VSS
      - y = 6.16 + 10.8 k, k = 0 to 10
-     - route-3
+     - route-4
 
 The top connects to the M9 straps, which it can feed anywhere along their length. The M8 straps also end in pin
 shapes 0.04 um wide at the east and west edges, which the LEF repeats, but M8 is obstructed over the block and the
@@ -153,17 +155,17 @@ through the hierarchy, so the package, the bumps and the top's grid share what i
      - Worst place
      - run
    * - VDD
-     - 10.3 mV
-     - 1.47%
-     - 0.53% (3.7 mV)
+     - 10.2 mV
+     - 1.46%
+     - 0.54% (3.8 mV)
      - ``spectrum.bank2.macro`` at (107.428, 44.160) um
-     - route-3, sign-off
+     - route-4, sign-off
    * - VSS
      - 11.0 mV
      - 1.57%
      - 0.43% (3.0 mV)
      - ``spectrum.bank2.macro`` at (107.428, 44.160) um
-     - route-3, sign-off
+     - route-4, sign-off
 
 The macros draw only what their typical-only Liberty gives, so both drops are estimates.
 
@@ -187,38 +189,38 @@ budgets count from.
      - run
    * - ``clk``
      - SS
-     - 510.4 to 575.7
-     - 545.3
-     - route-3, check_views
+     - 556.2 to 632.2
+     - 595.5
+     - route-4, check_views
    * - ``clk``
      - TT
-     - 378.6 to 431.0
-     - 405.2
-     - route-3, check_views
+     - 412.2 to 467.4
+     - 440.4
+     - route-4, check_views
    * - ``clk``
      - FF
-     - 304.7 to 349.9
-     - 326.1
-     - route-3, check_views
+     - 327.0 to 373.2
+     - 350.4
+     - route-4, check_views
    * - ``pclk``
      - SS
-     - 259.0 to 327.3
-     - 292.7
-     - route-3, check_views
+     - 264.3 to 319.8
+     - 293.7
+     - route-4, check_views
    * - ``pclk``
      - TT
-     - 192.5 to 242.7
-     - 217.2
-     - route-3, check_views
+     - 196.1 to 238.7
+     - 217.0
+     - route-4, check_views
    * - ``pclk``
      - FF
-     - 155.6 to 195.6
-     - 175.0
-     - route-3, check_views
+     - 157.1 to 192.6
+     - 173.0
+     - route-4, check_views
 
 Sign-off times the block with a ``BUFx2_ASAP7_75t_R`` at the clock pins, which moves every arrival later. Its means
-are 581.3, 427.3 and 340.7 ps for ``clk`` and 301.0, 222.5 and 178.7 ps for ``pclk`` at SS, TT and FF (route-3,
-sign-off). The skew at SS is 50 ps for ``clk`` and 59 ps for ``pclk`` (route-3, ``scripts/clock_report.tcl``).
+are 623.4, 456.9 and 361.0 ps for ``clk`` and 301.9, 222.2 and 176.6 ps for ``pclk`` at SS, TT and FF (route-4,
+sign-off). The skew at SS is 58 ps for ``clk`` and 44 ps for ``pclk`` (route-4, ``scripts/clock_report.tcl``).
 
 The top's tree must allow for this insertion. The port budgets assume that the top's registers on the other side of
 each port are clocked about one mean arrival after the edge at the block's clock pin, as the block's own registers
@@ -231,7 +233,9 @@ Each input is captured in a flop next to its pin, except ``out0_ready`` and ``ou
 register load and the FIFO read directly. Each output comes from a flop next to its pin. The budgets below are the
 time outside the block, counted from the mean clock arrival at the block's registers, and the minimum delays are
 zero. The hand-off SDC names a reference register for each clock whose clock pin sits at that mean, so the budgets
-hold at every corner. The check of the views fails when a reference is more than 5 ps from the mean at any corner.
+hold at every corner. ``flow/handoff_sdc.tcl`` takes them from the routed block, as the register whose largest
+offset from the mean over SS, TT and FF is the smallest, and the check of the views fails when a reference is more
+than 5 ps from the mean at any corner.
 
 .. list-table::
    :header-rows: 1
@@ -244,21 +248,21 @@ hold at every corner. The check of the views fails when a reference is more than
      - FF (ps)
      - run
    * - ``clk``
-     - ``lane3.product[1][14]$_DFF_P_``
-     - +0.11
-     - +0.17
-     - -0.17
-     - route-3, check_views
+     - ``output0.word[4].value[22]$_DFF_P_``
+     - -0.39
+     - +0.42
+     - -0.07
+     - route-4, check_views
    * - ``pclk``
-     - ``apb.req_config[4]$_DFF_P_``
-     - +0.26
-     - -0.22
-     - -0.44
-     - route-3, check_views
+     - ``apb.apb_rdata[29]$_SDFF_PN0_``
+     - +1.91
+     - +0.82
+     - +0.08
+     - route-4, check_views
 
-The figures are each reference's clock arrival less the mean of its clock. The registers used on route-2
-(``output0.word[14].value[17]$_DFF_P_`` and ``apb.published_config[31]$_SDFF_PP0_``) are clocked 12.9 ps and 1.4 ps
-after the mean at TT on route-3, and were replaced.
+The figures are each reference's clock arrival less the mean of its clock. Route-3's registers
+(``lane3.product[1][14]$_DFF_P_`` and ``apb.req_config[4]$_DFF_P_``) were chosen by hand for that layout; since the
+tree of route-4 differs, the registers are now chosen for each build.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +353,8 @@ Scan
 
 There are eight chains, stitched after global placement. Chains 0 to 6 hold ``clk`` flops (1,089 to 1,093 each)
 and chain 7 the ``pclk`` flops (422). No chain mixes the clocks, and the two reset synchronizers stay off the
-chains (route-3, ``build/jerez_bis/scan_chains.txt``). A shift through every chain passed in the project's
-simulation of the route-3 netlist, with no mismatch over 9,699 bits (``scripts/scan_shift.sh``).
+chains (route-4, ``build/jerez_bis/scan_chains.txt``). A shift through every chain passed in the project's
+simulation of the route-4 netlist, with no mismatch over 9,699 bits (``scripts/scan_shift.sh``).
 
 .. list-table::
    :header-rows: 1
@@ -384,22 +388,21 @@ typical-only Liberty, so every figure that includes them is an estimate.
      - Macros (estimate)
      - run
    * - full (``+test=workload``)
-     - 35.50 mW
+     - 34.35 mW
      - 36.34 mW
-     - route-3, ``scripts/power.tcl``
+     - route-4, ``scripts/power.tcl``
    * - partial (``+test=partial``)
-     - 21.50 mW
+     - 20.39 mW
      - 35.60 mW
-     - route-3, ``scripts/power.tcl``
+     - route-4, ``scripts/power.tcl``
    * - idle (``+test=idle``)
-     - 2.68 mW
+     - 1.89 mW
      - 30.50 mW
-     - route-3, ``scripts/power.tcl``
+     - route-4, ``scripts/power.tcl``
 
-Idle is 7.6% of full load in the cells, within its 15% limit. Partial load is 60.6% of full load in the cells, above
-its 60% limit, so route-3 misses the partial-load power goal and the power script fails on it. Sign-off's own figure
-for the workload run, macros included, is 62.59 mW (estimate), of which 48.15 mW is the macros and 0.98 mW leakage
-(route-3, sign-off).
+Idle is 5.5% of full load in the cells, within its 15% limit, and partial load 59.4%, within its 60% limit.
+Sign-off's own figure for the workload run, macros included, is 61.66 mW (estimate), of which 48.15 mW is the macros
+and 0.98 mW leakage (route-4, sign-off).
 
 Timing views
 ============
@@ -426,32 +429,32 @@ figures are what the top's own 5% derate covers on those arcs.
      - Clock to output, ``clk`` and ``pclk``
      - run
    * - SS
-     - up to 38.8 ps
-     - up to 43.3 ps
-     - up to 38.8 and 28.0 ps
-     - route-3, check_views
+     - up to 41.5 ps
+     - up to 45.1 ps
+     - up to 41.9 and 26.6 ps
+     - route-4, check_views
    * - TT
-     - up to 27.9 ps
-     - up to 31.3 ps
-     - up to 27.8 and 20.3 ps
-     - route-3, check_views
+     - up to 29.9 ps
+     - up to 33.0 ps
+     - up to 29.9 and 19.1 ps
+     - route-4, check_views
    * - FF
-     - up to 21.9 ps
-     - up to 24.8 ps
-     - up to 21.7 and 16.1 ps
-     - route-3, check_views
+     - up to 23.3 ps
+     - up to 25.9 ps
+     - up to 23.1 and 14.8 ps
+     - route-4, check_views
 
 The check compares each view with STA on the routed database at its corner, with the derates set aside as the tool
 does. It covers the insertion of both clocks, the setup and hold of 11 inputs (``in_valid``, ``in_data[0]``,
 ``in_data[23]``, ``out0_ready``, ``out1_ready``, ``apb_sel``, ``apb_write``, ``apb_addr[2]``, ``apb_wdata[31]``,
 ``scan_in[0]``, ``scan_in[7]``) for rising and falling data, and the clock-to-output of 9 outputs at their load. A
-figure passes within 2 ps or 0.5%, whichever is larger. On route-3 all 66 figures passed at each corner, and the
-largest difference was 0.28 ps.
+figure passes within 2 ps or 0.5%, whichever is larger. On route-4 all 66 figures passed at each corner, and the
+largest difference was 0.27 ps.
 
 The views are of functional mode only. The LEF abstract is checked against the routed DEF by
 ``scripts/check_lef.py`` for the outline, every pin's name, direction, layer, shape and edge, the supply pins, the
-obstructions and the keep-out, which holds no cell, wire or via on M1 to M7 in the layout. On route-3 it passed
-with no failure, over 262,896 cells and 2,283,550 wire and via shapes.
+obstructions and the keep-out, which holds no cell, wire or via on M1 to M7 in the layout. On route-4 it passed
+with no failure, over 265,123 cells and 2,270,988 wire and via shapes.
 
 Not checked
 ===========
@@ -461,9 +464,8 @@ Not checked
 * The drop with the top's real supply feed. Sign-off holds every M9 pin shape at the ideal supply.
 * The macros' timing and power beyond their typical-only Liberty, which the block derates by 10% at every corner.
 * The GDS against the LEF. The LEF is compared with the DEF that the GDS is streamed from.
-* Route-3's sign-off failed one hold path at every corner, from ``apb_addr[3]`` to ``apb.index_held[1]$_DFF_P_``
-  (3.7 ps at SS, 3.3 ps at FF). Route-3b, the ECO pass on the same routed database, closes it at +0.27 ps at FF and
-  leaves setup at +1.9 ps at SS on ``out1_ready`` to ``output1.word[0].gate_word.gate/ENA``. Both are paths from
-  ports, so the top should keep some margin on the minimum input delay of ``apb_addr`` and on the maximum input delay
-  of ``out1_ready`` until a layout restores the block's own 5 ps. The committed views are route-3b's; the figures
-  above are route-3's, which route-3b changes only by its 58 cell swaps.
+* The release run: see the README for the sign-off of the release commit on route-4's build.
+* Route-4's worst hold path at FF is +6.1 ps (``fft.bin_data[13]`` to a write-data pin of ``spectrum.bank1.macro``),
+  its worst output hold +48.6 ps (``scan_out[7]``), and its worst setup path +19.7 ps at SS from ``out1_ready`` to a
+  word clock gate in ``output1``. Flat timing at the top reads hold inside a block 4 to 6 ps worse
+  than the block alone, so the FF hold margin is about what it takes, not more.

@@ -128,8 +128,20 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 12,332 (8,003 cells, 4,329 macros)
      - 53,838
 
+   * - route-4 (clean build of bcaa798, full sign-off; release build)
+     - f1741af
+     - GDS, views, ``signoff run`` and own scripts
+     - +19.7
+     - 0
+     - +6.1
+     - 0
+     - 0 router markers, DRC pass
+     - 12,257 (7,928 cells, 4,329 macros)
+     - 53,440
+
 eco-1 was judged by signoff's logic, timing, layout and deck checks only: hold -2.8 ps on 2 endpoints, and LVS fails on
 four M2 shapes missing from its GDS (runs/05).
 
-try-1 is recorded in runs/07, route-2 in runs/08, the tree trials in runs/09 and route-3 in runs/10. Route-2's hold
-figure is after the scripted ECO (2 swaps), route-3's after 18 swaps and route-3b's after 58.
+try-1 is recorded in runs/07, route-2 in runs/08, the tree trials in runs/09, route-3 in runs/10 and route-4 in runs/11.
+Route-2's hold figure is after the scripted ECO (2 swaps), route-3's after 18 swaps, route-3b's after 58 and route-4's
+after 6.

@@ -5,92 +5,87 @@ overlap-save blocks of 12-bit I/Q samples, transforms each with a streaming 128-
 of the spectrum, and forms every output bin as a four-tap complex combination of a bin, its mirror image and the same
 pair in the other window. The two sub-band streams leave on 32-bit valid/ready ports, and an APB slave loads the
 offsets, enables, bin ranges and the coefficient banks. The block is one flat ASAP7 layout at 1.1 GHz (SS) with seven
-SRAM macros, about 44,700 cells at synthesis and 53,800 routed.
+SRAM macros, about 44,700 cells at synthesis and 53,400 routed.
 
-![Routed Jerez-BIS (route-3)](runs/layout.png)
+![Routed Jerez-BIS (route-4)](runs/layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review of the plan is in
 doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 ## Status
 
-The block is not signed off. No release has been made.
+The block passes sign-off on route-4: with route-4's views committed, `signoff run --record` on route-4's build ended
+`SIGNOFF PASS jerez_bis: 30 passed; not applicable: frozen, antenna, levels, record`, and every project script
+passes. The release run (`signoff run --release`) of this commit has not been run yet.
 
-The figures below come from the RTL of commit f1741af (frozen since) and the layout route-3, which `make signoff`
-built from a fresh clone of commit bfb15f0 with an empty build folder, and its ECO pass route-3b, a `make signoff` at
-commit 0766132 that went on from route-3's routed database and reran the hold ECO and every later stage (runs/10).
-Route-3's sign-off failed one hold path by 3.7 ps; route-3b's ended SIGNOFF FAIL with 29 checks passed and only
-`record` failed, because its ECO moved the setup slack from the recorded +20.3 ps to +1.9 ps. A `--record` run on
-the same build then ended `SIGNOFF PASS jerez_bis: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-record`, and its figures are in runs/signoff.csv. That is not the one-pass clean run the block needs, and the
-partial-load power fails the project's power script, so the block is not signed off.
+The figures below come from the RTL of commit f1741af (frozen since) and the layout route-4, which `make signoff`
+built in one pass from a fresh clone of commit bcaa798 with an empty build folder (runs/11). That run's sign-off
+ended `SIGNOFF FAIL jerez_bis (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels`:
+every check passed but the comparison of the committed timing views, which were still route-3b's. Every project
+script passed on route-4, and `make handoff` built the package. Route-4's views were then committed (1c0cd95).
 
 Closed:
-- Function: the bench passes all its runs against the reference model, and the workload and partial runs now fail
-  when the block period exceeds 128 cycles (seen on a planted one-cycle stall, which is also a sign-off fault entry).
-  Coverage (100% of lines, 99.7% of branches), gate-level simulation of the synthesized and final netlists,
-  equivalence, rtl and mutants (28 of 30 overall, 18 of 20 in control logic) pass in signoff.
-- Setup and hold in both modes at SS, TT and FF on extracted parasitics with 5% OCV (route-3b: setup +1.9 ps, hold
-  +0.27 ps).
-- Slew, capacitance and fanout: the tie-low net of route-2 is gone. Synthesis now passes the first FFT stage's
-  constant low bits into stage2 before mapping, and every tie cell drives one pin beside it.
-- Clock slew, port skew (20 ps on clk, 16 ps on pclk at SS), static drop (1.47% VDD, 1.57% VSS against 2%),
-  routing, DRC, LVS (ASAP7 stock-block rules), grid, macros, placement, crossings, constraints, exceptions and the
-  frozen outline (21,956 um2, goal 21,500 to 22,100).
-- The project's own checks on route-3 and again on route-3b: scan shift through all eight chains, the four-state
-  reset simulation, the clock report, SLVT share, gated flops, idle power and the floorplan check.
-- The hand-off package (`make handoff`, built by route-3b's `make signoff`): the LEF leaves the keep-out open and
-  matches the routed DEF, and each corner's Liberty matches STA on the routed database (scripts/check_lef.py,
-  scripts/check_views.tcl: 0 failures at SS, TT and FF). The committed views are route-3b's, and sign-off's rebuilt
-  check passed 4 of 4 against that build.
-- CI (`.ci/run`) runs coverage as well and passed in 936 s at commit ba86eec on a loaded machine.
+- Function: the bench passes all its runs against the reference model, and the workload and partial runs fail when
+  the block period exceeds 128 cycles (seen on a planted one-cycle stall, also a sign-off fault entry). Coverage
+  (100% of lines, 99.7% of branches), gate-level simulation of the synthesized and final netlists, equivalence, rtl
+  and mutants (28 of 30 overall, 18 of 20 in control logic) pass in sign-off.
+- Setup and hold in both modes at SS, TT and FF on extracted parasitics with 5% OCV: setup +19.7 ps, hold +6.1 ps at
+  FF, which keeps the 5 ps that the top's flat timing takes from a block. The port hold miss of route-3 came from
+  the flow reading its constraints before its parasitics, so that the port budgets counted from another register
+  than sign-off's (17 ps at FF); the routed stages now read parasitics first.
+- Partial-load power: 59.4% of full load at TT (limit 60%), with the clock tree's delay and trim stages as BUFx4.
+  Idle 5.5% (limit 15%).
+- Slew, capacitance and fanout; clock slew; port skew (23.5 ps on clk, 11.8 ps on pclk at SS); static drop (1.46% VDD,
+  1.57% VSS against 2%); routing, DRC, LVS (ASAP7 stock-block rules), grid, macros, placement, crossings,
+  constraints, exceptions and the frozen outline (21,956 um2, goal 21,500 to 22,100).
+- The project's own checks on route-4: scan shift through all eight chains (9,699 bits, no mismatch), the four-state
+  reset simulation, the clock report, SLVT share, gated flops, both power ratios and the floorplan check.
+- The hand-off package (`make handoff`): the LEF leaves the keep-out open and matches the routed DEF, each corner's
+  Liberty matches STA on the routed database, and the SDC's reference registers are taken from the routed block
+  (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11).
+- CI (`.ci/run`) runs coverage and passed in 846 s at commit bcaa798.
 
 Open:
-- Partial-load power is 60.6% of full load at TT on route-3, against at most 60% (route-2 59.8%), under
-  `power_partial` in signoff/pending. The clock tree above the unit gates draws 2.1 mW at every load, most of it in
-  BUFx12 delay-buffer and trim chains that never stop. Commit 56aa15f (after the figures' commit 0766132) makes those
-  stages BUFx4, which read 59.2% on route-3's placement at global route (runs/09). It has not been routed, and a build
-  of this checkout reruns the flow from the clock tree, so its figures and views will differ from those below.
-- The hold margin for the top is not there: route-3b's worst hold is +0.27 ps at FF on `apb_addr[3]` to
-  `apb.index_held[1]`, and its worst setup +1.9 ps at SS on `out1_ready` to a word clock gate in `output1`. Sign-off
-  takes port budgets from a reference register that it picks in a session of one corner, and the ECO's two-corner
-  session picks another, so the ECO misjudges port paths in both directions by up to 15 ps. The ECO should time
-  port paths one corner at a time.
-- Detailed routing took 1 h 53 min on twelve threads (route-2: 2 h 58 min on eight) with the same CPU time. Lighter
-  M2 and M3 at global route cut the first iteration's markers on those layers by a sixth, but the cause of the long
-  route was not found, and the place of the markers was not recorded (runs/10).
-- The `[[rebuilt]]` comparison of committed views and the release run (`signoff run --release`) have not been run.
+- The release run, and a fresh build of the release commit: route-4 was built from commit bcaa798; later commits
+  change only the committed views, the record and documents, which no stage reads.
+- Detailed routing took 2 h 12 min on twelve threads (22.6 CPU hours). The first iteration's 13,218 markers lie in
+  the densest rows of standard cells (the FFT and the lane channel), 53% on M2 and mostly its end-of-line keep-out,
+  not at the macro edges or on the M5 straps (runs/11). Spreading those rows was not tried.
+- The clock tree with BUFx4 stages is 42 ps longer on average than route-3's at SS (mean 623 ps) and needed 6,205
+  hold buffers after the tree (route-3: 2,375); the partial-load margin is 0.6 points.
+
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Block rate, workload and partial | 128 cycles a block | 128 and 128 on RTL, synthesized and final netlists | signoff bench and gatesim, `+test=workload`, `+test=partial` |
-| Setup at SS, func and shift, 0.909 ns, 5% OCV | slack >= 0 | +1.9 ps (+20.3 ps before the ECO pass) | route-3b, signoff |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +0.27 ps at FF (route-3: -3.7 ps at SS) | route-3b, signoff |
-| Port skew at port registers, clk | 5% of the period (45 ps) | 19.9 ps at SS | route-3, signoff |
-| Clock insertion and skew, clk at SS | no limit (OCV and hold repair grow with both) | 557 to 606 ps, skew 50 ps (route-2: 521 to 665, 144) | route-3, `scripts/clock_report.tcl` |
-| Cells | about 50,000 | 44,736 at synthesis, 53,838 routed | route-3, signoff and `scripts/cell_stats.tcl` |
-| Outline | 21,500 to 22,100 um2 | 21,956 um2, core 181.764 x 113.670 um | route-3, signoff goals |
-| Utilization | 52% at the start | 52% at the floorplan, 55.0% placed, 60% at global route | route-3, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% | 0.8% (416 of 53,838 cells) | route-3, `scripts/cell_stats.tcl` |
-| Flops behind clock gates | at least 90% | 98.5% (7,942 of 8,059) | route-3, `scripts/cell_stats.tcl` |
-| Idle power / full load (TT) | at most 15% | 7.6% (2.68 of 35.50 mW) | route-3, `scripts/power.tcl` |
-| Partial load / full load (TT) | at most 60% | 60.6% (21.50 of 35.50 mW), open | route-3, `scripts/power.tcl` |
-| Static IR drop | 2% per rail | 1.47% VDD (10.3 mV), 1.57% VSS (11.0 mV) | route-3, signoff |
-| Slew, capacitance, fanout | Liberty and 0.32 ns | met | route-3, signoff |
-| DRC, LVS | no error beyond a stock block's | pass, pass | route-3, signoff |
-| Router markers, antennas | none | 0, no antenna rules in the kit | route-3, signoff |
+| Setup at SS, func and shift, 0.909 ns, 5% OCV | slack >= 0 | +19.7 ps (func, `out1_ready` to a word clock gate in `output1`); shift +648 ps | route-4, signoff |
+| Hold at SS, TT and FF, both modes | slack >= 0; 5 ps at FF for the top | +6.1 ps at FF, +12.1 at TT, +17.9 at SS | route-4, signoff |
+| Port skew at port registers, clk | 5% of the period (45 ps) | 23.5 ps at SS | route-4, signoff |
+| Clock insertion and skew, clk at SS | no limit (OCV and hold repair grow with both) | 591 to 649 ps, skew 58 ps (route-3: 557 to 606, 50) | route-4, `scripts/clock_report.tcl` |
+| Cells | about 50,000 | 44,736 at synthesis, 53,440 routed | route-4, signoff and `scripts/cell_stats.tcl` |
+| Outline | 21,500 to 22,100 um2 | 21,956 um2, core 181.764 x 113.670 um | route-4, signoff goals |
+| Utilization | 52% at the start | 52% at the floorplan, 55.0% placed, 60% at global route | route-4, `scripts/check_floorplan.tcl` and the global route log |
+| SLVT share | at most 32% | 0.8% (423 of 53,440 cells) | route-4, `scripts/cell_stats.tcl` |
+| Flops behind clock gates | at least 90% | 98.5% (7,942 of 8,059) | route-4, `scripts/cell_stats.tcl` |
+| Idle power / full load (TT) | at most 15% | 5.5% (1.894 of 34.351 mW) | route-4, `scripts/power.tcl` |
+| Partial load / full load (TT) | at most 60% | 59.4% (20.392 of 34.351 mW) | route-4, `scripts/power.tcl` |
+| Static IR drop | 2% per rail | 1.46% VDD (10.2 mV), 1.57% VSS (11.0 mV) | route-4, signoff |
+| Slew, capacitance, fanout | Liberty and 0.32 ns | met (worst slew 0.273 ns) | route-4, signoff |
+| DRC, LVS | no error beyond a stock block's | pass, pass | route-4, signoff |
+| Router markers, antennas | none | 0, no antenna rules in the kit | route-4, signoff |
 
 Power figures are standard-cell power at TT with bench activity; the macros have typical-only Liberty, so every figure
-that includes them is an estimate. Signoff's total at TT is 62.6 mW, macros included.
+that includes them is an estimate. Signoff's total at TT is 61.7 mW, macros included (route-4).
 
 ## Hand-off package
 
 `make handoff` (also run by `make signoff`) writes `build/jerez_bis/handoff/`: the GDS, the LEF abstract, Liberty at
 SS, TT and FF (each written in a session of its own, from constraints without a driving cell on the clocks), the gate
 netlist, the SPEF, self-contained SDC for `func` and `shift`, a power and drop summary read from the sign-off report
-and the power script, and doc/integration.rst. The views in `views/` are route-3's, written by `flow/views.tcl`.
+and the power script, and doc/integration.rst. The SDC's reference registers for the port budgets are taken from the routed block by
+`flow/handoff_sdc.tcl`. The views in `views/` are route-4's, written by `flow/views.tcl`.
 
 ## Building
 
@@ -116,4 +111,6 @@ gated-flop share), `scripts/power.tcl` (full, partial and idle power at TT from 
 `scripts/clock_report.tcl` (insertion delay and skew), `scripts/region_util.tcl` (utilization by region),
 `scripts/check_floorplan.tcl` (floorplan and scan targets, in CI), `scripts/scan_shift.sh` (shift through every chain)
 `scripts/reset_xcheck.sh` (four-state reset simulation in Icarus), `scripts/check_lef.py` (the LEF abstract against
-the routed DEF) and `scripts/check_views.tcl` (each corner's Liberty against STA on the routed database).
+the routed DEF), `scripts/check_views.tcl` (each corner's Liberty against STA on the routed database) and
+`scripts/route_markers.tcl` with `scripts/route_markers.py` (the first detailed-routing iteration's markers by layer,
+rule and place).
