@@ -10,8 +10,8 @@ Every figure names the run it comes from in the column "run" or beside it. They 
 ``make signoff`` built in one pass from a clean clone of commit bcaa798, from its sign-off run and the project's
 scripts after it, and from our own hand-off checks on that database. Route-4's outline, pins and supply grid, and
 so its LEF abstract, are byte for byte route-3's. Its sign-off run failed only the comparison of the committed
-timing views, which were then route-3b's; the views in the repository are now route-4's (see Not checked for the
-release run).
+timing views, which were then route-3b's. With route-4's views committed, the release run of release 1.0 (commit
+e369fef) on route-4's build ended SIGNOFF PASS.
 
 Package
 =======
@@ -464,7 +464,6 @@ Not checked
 * The drop with the top's real supply feed. Sign-off holds every M9 pin shape at the ideal supply.
 * The macros' timing and power beyond their typical-only Liberty, which the block derates by 10% at every corner.
 * The GDS against the LEF. The LEF is compared with the DEF that the GDS is streamed from.
-* The release run: see the README for the sign-off of the release commit on route-4's build.
 * Route-4's worst hold path at FF is +6.1 ps (``fft.bin_data[13]`` to a write-data pin of ``spectrum.bank1.macro``),
   its worst output hold +48.6 ps (``scan_out[7]``), and its worst setup path +19.7 ps at SS from ``out1_ready`` to a
   word clock gate in ``output1``. Flat timing at the top reads hold inside a block 4 to 6 ps worse

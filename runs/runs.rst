@@ -142,6 +142,7 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
 eco-1 was judged by signoff's logic, timing, layout and deck checks only: hold -2.8 ps on 2 endpoints, and LVS fails on
 four M2 shapes missing from its GDS (runs/05).
 
-try-1 is recorded in runs/07, route-2 in runs/08, the tree trials in runs/09, route-3 in runs/10 and route-4 in runs/11.
+try-1 is recorded in runs/07, route-2 in runs/08, the tree trials in runs/09, route-3 in runs/10 and route-4 in runs/11, with
+the release run of route-4 in runs/12.
 Route-2's hold figure is after the scripted ECO (2 swaps), route-3's after 18 swaps, route-3b's after 58 and route-4's
 after 6.

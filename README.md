@@ -14,9 +14,9 @@ doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 ## Status
 
-The block passes sign-off on route-4: with route-4's views committed, `signoff run --record` on route-4's build ended
-`SIGNOFF PASS jerez_bis: 30 passed; not applicable: frozen, antenna, levels, record`, and every project script
-passes. The release run (`signoff run --release`) of this commit has not been run yet.
+Release 1.0 is commit e369fef on the layout route-4. `signoff run signoff/jerez_bis.toml --release` at e369fef on
+route-4's build ended `SIGNOFF PASS jerez_bis: 31 passed; not applicable: frozen, antenna, levels`, and every project
+script passes on route-4 (runs/12). Commits after e369fef change only records and documents.
 
 The figures below come from the RTL of commit f1741af (frozen since) and the layout route-4, which `make signoff`
 built in one pass from a fresh clone of commit bcaa798 with an empty build folder (runs/11). That run's sign-off
@@ -46,8 +46,9 @@ Closed:
 - CI (`.ci/run`) runs coverage and passed in 846 s at commit bcaa798.
 
 Open:
-- The release run, and a fresh build of the release commit: route-4 was built from commit bcaa798; later commits
-  change only the committed views, the record and documents, which no stage reads.
+- A fresh build of the release commit itself was not run. Route-4 was built in one pass from commit bcaa798, and
+  the two commits up to e369fef change no file that a stage reads (every stage's input stamp still matched), so
+  the release's figures are route-4's (runs/12).
 - Detailed routing took 2 h 12 min on twelve threads (22.6 CPU hours). The first iteration's 13,218 markers lie in
   the densest rows of standard cells (the FFT and the lane channel), 53% on M2 and mostly its end-of-line keep-out,
   not at the macro edges or on the M5 straps (runs/11). Spreading those rows was not tried.
