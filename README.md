@@ -48,7 +48,11 @@ Closed:
 Open:
 - A fresh build of the release commit itself was not run. Route-4 was built in one pass from commit bcaa798, and
   the two commits up to e369fef change no file that a stage reads (every stage's input stamp still matched), so
-  the release's figures are route-4's (runs/12).
+  the release's figures are route-4's (runs/12). Whether a fresh build repeats route-4 exactly is not shown:
+  synthesis, floorplan and grid were byte for byte route-3's, and the placed cells stood in the same places, but the
+  placed database listed some buffers in another order than route-3's, after a change that only moved the order of
+  the design load's steps. A fresh `make signoff` of the release commit would show it, and would fail the view
+  comparison if the layout moved by more than its 1% tolerance.
 - Detailed routing took 2 h 12 min on twelve threads (22.6 CPU hours). The first iteration's 13,218 markers lie in
   the densest rows of standard cells (the FFT and the lane channel), 53% on M2 and mostly its end-of-line keep-out,
   not at the macro edges or on the M5 straps (runs/11). Spreading those rows was not tried.
