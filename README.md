@@ -43,7 +43,7 @@ Closed:
 - The hand-off package (`make handoff`): the LEF leaves the keep-out open and matches the routed DEF, each corner's
   Liberty matches STA on the routed database, and the SDC's reference registers are taken from the routed block
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11).
-- CI (`.ci/run`) runs coverage and passed in 846 s at commit bcaa798.
+- CI (`.ci/run`) runs coverage and passed in 846 s at commit bcaa798 and in 801 s at c6c2ddf.
 
 Open:
 - A fresh build of the release commit itself was not run. Route-4 was built in one pass from commit bcaa798, and
