@@ -13,6 +13,12 @@ so its LEF abstract, are byte for byte route-3's. Its sign-off run failed only t
 timing views, which were then route-3b's. With route-4's views committed, the release run of release 1.0 (commit
 e369fef) on route-4's build ended SIGNOFF PASS.
 
+A fresh build of the same stage inputs (route-5) did not repeat route-4: its LEF abstract was equal, but its
+Liberty views differ from the committed ones in about 100 tables per corner, input constraints and clock-to-output
+arcs, by up to 25 ps at SS (clock to ``out1_data[9]``, 771 against 796 ps at the smallest load), 16 ps at TT and
+12 ps at FF. A package written by ``make handoff`` from a new build therefore belongs to that
+build's layout and GDS and must not be mixed with route-4's views.
+
 Package
 =======
 

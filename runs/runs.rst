@@ -138,11 +138,31 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 0 router markers, DRC pass
      - 12,257 (7,928 cells, 4,329 macros)
      - 53,440
+   * - route-5 (clean build of 589ff95, the release's stage inputs; full sign-off)
+     - f1741af
+     - GDS, views, ``signoff run`` (fails ``rebuilt`` only) and own scripts
+     - +27.1
+     - 0
+     - +6.0
+     - 0
+     - 0 router markers, DRC pass
+     - 12,257 (7,928 cells, 4,329 macros)
+     - 53,440
+   * - p1, g1 (routing trials on route-4's databases: cell padding, flat global-route adjustment)
+     - f1741af
+     - global route and the first detailed iteration
+     - p1: +19.1, g1: +6.1 at global route
+     - 0
+     - p1: +11.6, g1: +12.0 at global route
+     - 0
+     - first iteration p1 13,644, g1 17,484 markers
+     - p1: 12,333, g1: 12,366 (design area)
+     - not counted
 
 eco-1 was judged by signoff's logic, timing, layout and deck checks only: hold -2.8 ps on 2 endpoints, and LVS fails on
 four M2 shapes missing from its GDS (runs/05).
 
 try-1 is recorded in runs/07, route-2 in runs/08, the tree trials in runs/09, route-3 in runs/10 and route-4 in runs/11, with
-the release run of route-4 in runs/12.
+the release run of route-4 in runs/12; route-5 and the routing trials p1 and g1 are in runs/13.
 Route-2's hold figure is after the scripted ECO (2 swaps), route-3's after 18 swaps, route-3b's after 58 and route-4's
-after 6.
+after 6, route-5's after 10.

@@ -16,7 +16,14 @@ doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 Release 1.0 is commit e369fef on the layout route-4. `signoff run signoff/jerez_bis.toml --release` at e369fef on
 route-4's build ended `SIGNOFF PASS jerez_bis: 31 passed; not applicable: frozen, antenna, levels`, and every project
-script passes on route-4 (runs/12). Commits after e369fef change only records and documents.
+script passes on route-4 (runs/12). Commits after e369fef change only records, documents and a comparison script.
+
+A fresh build does not repeat route-4. Route-5, `make signoff` in one pass on a fresh clone of commit 589ff95 (the
+release's stage inputs), ended `SIGNOFF FAIL jerez_bis (not signed off): 30 passed; failed: rebuilt; not applicable:
+frozen, antenna, levels`: its layout differs from route-4's, and its timing views differ from the committed ones in
+100 to 104 entries per corner, beyond the comparison's 1% (runs/13). Every other check and every project script
+passed on route-5. Release 1.0 is therefore signed off on route-4's build alone, and the block is not closed until
+one fresh build of one commit passes (see Open).
 
 The figures below come from the RTL of commit f1741af (frozen since) and the layout route-4, which `make signoff`
 built in one pass from a fresh clone of commit bcaa798 with an empty build folder (runs/11). That run's sign-off
@@ -46,16 +53,19 @@ Closed:
 - CI (`.ci/run`) runs coverage and passed in 846 s at commit bcaa798 and in 801 s at c6c2ddf.
 
 Open:
-- A fresh build of the release commit itself was not run. Route-4 was built in one pass from commit bcaa798, and
-  the two commits up to e369fef change no file that a stage reads (every stage's input stamp still matched), so
-  the release's figures are route-4's (runs/12). Whether a fresh build repeats route-4 exactly is not shown:
-  synthesis, floorplan and grid were byte for byte route-3's, and the placed cells stood in the same places, but the
-  placed database listed some buffers in another order than route-3's, after a change that only moved the order of
-  the design load's steps. A fresh `make signoff` of the release commit would show it, and would fail the view
-  comparison if the layout moved by more than its 1% tolerance.
+- The build is not repeatable from a commit, so `make signoff` on a fresh clone fails `rebuilt` (route-5, runs/13).
+  Synthesis, floorplan and grid repeat byte for byte. The timing-driven global placement lists four of the buffers
+  that it makes in an order that changed between runs of the same input (three different orders in nine runs,
+  unchanged by address randomization, a longer build path or a larger environment), and detailed routing, which
+  follows the database's order, then routes differently: the placed cells, their positions and nets were the same
+  in route-4 and route-5 up to global route (`scripts/db_compare.tcl`). The next step is to fix the order after
+  placement (cells and nets written and read back in sorted order, or the placer's order found), then one build
+  whose views are committed, then a fresh build of that commit.
 - Detailed routing took 2 h 12 min on twelve threads (22.6 CPU hours). The first iteration's 13,218 markers lie in
   the densest rows of standard cells (the FFT and the lane channel), 53% on M2 and mostly its end-of-line keep-out,
-  not at the macro edges or on the M5 straps (runs/11). Spreading those rows was not tried.
+  not at the macro edges or on the M5 straps (runs/11). Two trials judged on the first iteration did not cure it
+  (runs/13): a site of padding beside every cell (13,644 markers) and the platform's flat global-route adjustment
+  of 0.25 (17,484 markers, more wire on M2 and M3); the cut of M2 and M3 capacity helps, and a deeper one is the next trial.
 - The clock tree with BUFx4 stages is 42 ps longer on average than route-3's at SS (mean 623 ps) and needed 6,205
   hold buffers after the tree (route-3: 2,375); the partial-load margin is 0.6 points.
 
@@ -118,4 +128,4 @@ gated-flop share), `scripts/power.tcl` (full, partial and idle power at TT from 
 `scripts/reset_xcheck.sh` (four-state reset simulation in Icarus), `scripts/check_lef.py` (the LEF abstract against
 the routed DEF), `scripts/check_views.tcl` (each corner's Liberty against STA on the routed database) and
 `scripts/route_markers.tcl` with `scripts/route_markers.py` (the first detailed-routing iteration's markers by layer,
-rule and place).
+rule and place) and `scripts/db_compare.tcl` (two databases' cells and nets compared in sorted order).
