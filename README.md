@@ -50,7 +50,7 @@ Closed:
 - The hand-off package (`make handoff`): the LEF leaves the keep-out open and matches the routed DEF, each corner's
   Liberty matches STA on the routed database, and the SDC's reference registers are taken from the routed block
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11).
-- CI (`.ci/run`) runs coverage and passed in 846 s at commit bcaa798 and in 801 s at c6c2ddf.
+- CI (`.ci/run`) runs coverage and passed in 846 s at commit bcaa798, 801 s at c6c2ddf and 912 s at fe2f060.
 
 Open:
 - The build is not repeatable from a commit, so `make signoff` on a fresh clone fails `rebuilt` (route-5, runs/13).
