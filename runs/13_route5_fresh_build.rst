@@ -74,16 +74,16 @@ order. Each row is one run of ``flow/place.tcl`` on four threads, compared byte 
    * - route-4's build, and one ``make place`` in a fresh clone
      - ``make``, relative build path
      - equal to each other
-   * - route-5's build
-     - ``make``, relative build path, beside a trial placement
-     - differs from both other groups
+   * - route-5's build, and two ``make place`` runs side by side in two more fresh clones
+     - ``make``, relative build path, each beside another placement
+     - equal to each other, differ from both other groups
    * - six runs: five with address randomization off (``setarch -R``; one of them with a longer build path, one
        with an extra 3 kB environment variable) and one with it on
      - ``openroad`` directly, absolute build path, two at a time beside sign-off and a router trial
      - equal to each other, differ from both other groups
 
 Address randomization, the length of the build path and the size of the environment did not change the result.
-What does change it was not found: the outcome took one of three values in nine runs. The four buffers are among
+What does change it was not found: the outcome took one of three values in twelve runs. The four buffers are among
 those that the timing-driven global placement's repair makes (its passes create 1,415 and 1,590 cells and delete
 2,767 and 1,247), and no later stage up to global route changes the order of any other cell or net. The placed
 cells, their positions and their nets were the same in route-4, route-5 and the first direct run (db_compare). The

@@ -55,7 +55,7 @@ Closed:
 Open:
 - The build is not repeatable from a commit, so `make signoff` on a fresh clone fails `rebuilt` (route-5, runs/13).
   Synthesis, floorplan and grid repeat byte for byte. The timing-driven global placement lists four of the buffers
-  that it makes in an order that changed between runs of the same input (three different orders in nine runs,
+  that it makes in an order that changed between runs of the same input (three different orders in twelve runs,
   unchanged by address randomization, a longer build path or a larger environment), and detailed routing, which
   follows the database's order, then routes differently: the placed cells, their positions and nets were the same
   in route-4 and route-5 up to global route (`scripts/db_compare.tcl`). The next step is to fix the order after
