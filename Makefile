@@ -36,10 +36,10 @@ views: $(BUILD)/views/jerez_bis_SS.lib $(BUILD)/views/jerez_bis_TT.lib $(BUILD)/
 INPUTS_synth = flow/synth.tcl flow/settings.tcl $(RTL)
 INPUTS_floorplan = flow/floorplan.tcl $(SETUP) $(BUILD)/1_synth.v
 INPUTS_pdn = flow/pdn.tcl $(SETUP) $(BUILD)/2_floorplan.odb
-INPUTS_place = flow/place.tcl flow/scan.tcl scripts/region_util.tcl $(SETUP) constraints/shift.sdc $(BUILD)/3_pdn.odb
-INPUTS_repair = flow/repair.tcl $(SETUP) $(BUILD)/4_place.odb
+INPUTS_place = flow/place.tcl flow/scan.tcl flow/canonical_order.tcl scripts/region_util.tcl $(SETUP) constraints/shift.sdc $(BUILD)/3_pdn.odb
+INPUTS_repair = flow/repair.tcl flow/canonical_order.tcl $(SETUP) $(BUILD)/4_place.odb
 INPUTS_detail = flow/detail_place.tcl scripts/region_util.tcl scripts/picture.tcl $(SETUP) $(BUILD)/5_repair.odb
-INPUTS_cts = flow/cts.tcl $(SETUP) $(BUILD)/6_detail.odb
+INPUTS_cts = flow/cts.tcl flow/canonical_order.tcl $(SETUP) $(BUILD)/6_detail.odb
 INPUTS_grt = flow/global_route.tcl $(SETUP) $(BUILD)/7_cts.odb
 INPUTS_route = flow/detail_route.tcl $(SETUP) $(BUILD)/8_grt.odb
 INPUTS_eco = flow/eco.tcl flow/eco_apply.tcl $(SETUP) $(BUILD)/9_route.odb

@@ -5,6 +5,8 @@ set stage_corners {SS FF}
 source flow/setup.tcl
 load_design $build_dir/6_detail.odb
 set block [ord::get_db_block]
+source flow/canonical_order.tcl
+set stage_names [canonical_names $block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
@@ -347,4 +349,5 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_stage 7_cts
+canonical_order $block $stage_names
 write_db $build_dir/7_cts.odb

@@ -6,6 +6,8 @@ set stage_corners SS
 source flow/setup.tcl
 load_design $build_dir/3_pdn.odb
 set block [ord::get_db_block]
+source flow/canonical_order.tcl
+set stage_names [canonical_names $block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # Placement density
@@ -53,4 +55,6 @@ estimate_parasitics -placement
 report_stage 4_place
 source scripts/region_util.tcl
 
+# The buffers that the timing-driven pass made take their database slots in name order.
+canonical_order $block $stage_names
 write_db $build_dir/4_place.odb

@@ -4,6 +4,8 @@
 set stage_corners SS
 source flow/setup.tcl
 load_design $build_dir/4_place.odb
+source flow/canonical_order.tcl
+set stage_names [canonical_names [ord::get_db_block]]
 
 # Tie cells
 # Synthesis leaves one tie cell for each constant. Every load gets one of its own beside it instead (the SRAMs'
@@ -34,4 +36,5 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 0.70
 global_connect
 estimate_parasitics -placement
 report_stage 5_repair
+canonical_order [ord::get_db_block] $stage_names
 write_db $build_dir/5_repair.odb
