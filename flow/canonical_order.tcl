@@ -8,10 +8,11 @@
 # of the free slots that later stages take depend on that history. This step makes both follow from
 # content alone:
 #   - the instances and nets that the stage created are destroyed;
-#   - the instance and net tables are filled with placeholders until every slot below a page start is
-#     taken (a table grows by pages of 128 slots, the size of the database release on this machine; the
-#     step fails if a full page does not follow), and the placeholders are destroyed in descending slot
-#     order, so the free slots are listed in ascending order;
+#   - the instance and net tables are filled with placeholders until a page start above every object in
+#     use is reached with every slot below it taken, which is the table's new page (a table grows by pages
+#     of 128 slots in the database release on this machine; the step fails if the next slot is not the
+#     next of that page), and the placeholders are destroyed in descending slot order, so the free slots
+#     are listed in ascending order;
 #   - the new nets and instances are created again in name order, and so take the lowest free slots;
 #     their pins take a fresh page of the pin table (1,024 slots) in ascending order, since placeholder
 #     instances hold every free pin slot meanwhile. The pin table's free slots are left in the order in
@@ -21,8 +22,7 @@
 #   - every pin is connected again in the order of its instance and pin names, and the pins of every
 #     other signal net with a pin on a new instance keep their relative order.
 # Content (masters, positions, orientation, status, connections, source, flags and a net's routing rule)
-# is copied and
-# compared before and after, and the step fails when anything changed.
+# is copied and compared before and after, and the step fails when anything changed.
 #
 # canonical_names block returns the instance and net names of a database, to be passed back to
 # canonical_order after the stage's edits.
@@ -218,8 +218,11 @@ proc canonical_order {block before} {
 # next page is handed out in ascending order, then destroys the placeholders in descending slot order.
 proc canonical_free_slots {kind objects create destroy} {
     set page 128
+    set top 0
     foreach object $objects {
-        set taken([$object getId]) 1
+        set id [$object getId]
+        set taken($id) 1
+        set top [expr {max($top, $id)}]
     }
     set placeholders {}
     set page_start 0
@@ -228,7 +231,7 @@ proc canonical_free_slots {kind objects create destroy} {
         set id [$object getId]
         set taken($id) 1
         lappend placeholders [list $id $object]
-        if {$page_start == 0 && $id % $page == 0} {
+        if {$page_start == 0 && $id % $page == 0 && $id > $top} {
             set full 1
             for {set i 1} {$i < $id} {incr i} {
                 if {![info exists taken($i)]} {
@@ -260,9 +263,12 @@ proc canonical_free_slots {kind objects create destroy} {
 # new page follows in ascending order. Returns the placeholders as {instance_slot instance} pairs.
 proc canonical_pin_placeholders {block master} {
     set page 1024
+    set top 0
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
-            set taken([$iterm getId]) 1
+            set id [$iterm getId]
+            set taken($id) 1
+            set top [expr {max($top, $id)}]
         }
     }
     set placeholders {}
@@ -274,7 +280,7 @@ proc canonical_pin_placeholders {block master} {
         foreach iterm [$inst getITerms] {
             set id [$iterm getId]
             set taken($id) 1
-            if {$page_start == 0 && $id % $page == 0} {
+            if {$page_start == 0 && $id % $page == 0 && $id > $top} {
                 set full 1
                 for {set i 1} {$i < $id} {incr i} {
                     if {![info exists taken($i)]} {
