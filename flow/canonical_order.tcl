@@ -13,11 +13,13 @@
 #     of 128 slots in the database release on this machine; the step fails if the next slot is not the
 #     next of that page), and the placeholders are destroyed in descending slot order, so the free slots
 #     are listed in ascending order;
-#   - the new nets and instances are created again in name order, and so take the lowest free slots;
-#     their pins take a fresh page of the pin table (1,024 slots) in ascending order, since placeholder
-#     instances hold every free pin slot meanwhile. The pin table's free slots are left in the order in
-#     which those placeholders release them, which is not canonical: a later stage's new pins may take
-#     other slots from run to run until that stage's own step;
+#   - the new nets and instances are created again in name order, and so take the lowest free slots.
+#     Cells have two pins or more, so the pin table's free slots cannot be put in order one by one.
+#     Instead, placeholder instances hold every free pin slot and 64 fresh pages of the table (1,024
+#     slots each) while the new instances take their pins from the page after them, in ascending order.
+#     The placeholders that hold older slots are released first and those in the fresh pages last, so
+#     the next stage's new cells take their pins from the fresh pages in an order that follows from
+#     content alone; the older free slots (those that other runs may list in another order) lie below;
 #   - a new net on a port keeps its slot;
 #   - every pin is connected again in the order of its instance and pin names, and the pins of every
 #     other signal net with a pin on a new instance keep their relative order.
@@ -26,6 +28,10 @@
 #
 # canonical_names block returns the instance and net names of a database, to be passed back to
 # canonical_order after the stage's edits.
+
+# Fresh pages of the pin table kept first in the free list for the next stage's new cells: 64 pages of
+# 1,024 pins, above the 40,000 or so pins that the clock tree stage adds.
+set canonical_pin_pages 64
 
 proc canonical_names {block} {
     set insts {}
@@ -169,9 +175,7 @@ proc canonical_order {block before} {
         $inst setSourceType $source
         $inst setDoNotTouch $dont_touch
     }
-    foreach entry [lsort -integer -decreasing -index 0 $pin_placeholders] {
-        odb::dbInst_destroy [lindex $entry 1]
-    }
+    canonical_release_pins $pin_placeholders
 
     # Connect in name order: the new instances' pins, then the old pins of new nets
     foreach name [lsort [array names inst_data]] {
@@ -262,6 +266,7 @@ proc canonical_free_slots {kind objects create destroy} {
 # Creates placeholder instances until every free slot of the pin table below a page start is held and the
 # new page follows in ascending order. Returns the placeholders as {instance_slot instance} pairs.
 proc canonical_pin_placeholders {block master} {
+    global canonical_pin_pages
     set page 1024
     set top 0
     foreach inst [$block getInsts] {
@@ -271,40 +276,68 @@ proc canonical_pin_placeholders {block master} {
             set top [expr {max($top, $id)}]
         }
     }
-    set placeholders {}
+    set holders {}
     set page_start 0
+    set last 0
     for {set k 0} {1} {incr k} {
         set inst [odb::dbInst_create $block $master "canonical_pin_placeholder_$k"]
-        lappend placeholders [list [$inst getId] $inst]
-        set done 0
+        set ids {}
         foreach iterm [$inst getITerms] {
-            set id [$iterm getId]
-            set taken($id) 1
-            if {$page_start == 0 && $id % $page == 0 && $id > $top} {
-                set full 1
-                for {set i 1} {$i < $id} {incr i} {
-                    if {![info exists taken($i)]} {
-                        set full 0
-                        break
+            lappend ids [$iterm getId]
+        }
+        lappend holders [list [$inst getId] $inst [tcl::mathfunc::min {*}$ids]]
+        foreach id $ids {
+            if {$page_start == 0} {
+                set taken($id) 1
+                if {$id % $page == 0 && $id > $top} {
+                    set full 1
+                    for {set i 1} {$i < $id} {incr i} {
+                        if {![info exists taken($i)]} {
+                            set full 0
+                            break
+                        }
+                    }
+                    if {$full} {
+                        set page_start $id
+                        set last $id
                     }
                 }
-                if {$full} {
-                    set page_start $id
+            } else {
+                # The new pages follow in ascending order.
+                if {$id != $last + 1} {
+                    error "canonical_order: pin slot $id follows $last in a new page; the table page is not $page"
                 }
-            } elseif {$page_start != 0} {
-                if {$id != $page_start + 1} {
-                    error "canonical_order: pin slot $id follows page start $page_start; the table page is not $page"
-                }
-                set done 1
-                break
+                set last $id
             }
         }
-        if {$done} {
+        if {$page_start != 0 && $last >= $page_start + $canonical_pin_pages * $page - 1} {
             break
         }
         if {$k > 1000000} {
             error "canonical_order: no free pin page start found"
         }
     }
-    return $placeholders
+    return [list $page_start $holders]
+}
+
+# Destroys the pin placeholders: those that hold a slot below the new pages first, in ascending instance
+# slot order, then those within the new pages in descending order, so that the new pages come first in the
+# free list, in an order that follows from content alone.
+proc canonical_release_pins {pin_placeholders} {
+    lassign $pin_placeholders page_start holders
+    set low {}
+    set high {}
+    foreach holder $holders {
+        if {[lindex $holder 2] < $page_start} {
+            lappend low $holder
+        } else {
+            lappend high $holder
+        }
+    }
+    foreach holder [lsort -integer -index 0 $low] {
+        odb::dbInst_destroy [lindex $holder 1]
+    }
+    foreach holder [lsort -integer -decreasing -index 0 $high] {
+        odb::dbInst_destroy [lindex $holder 1]
+    }
 }
