@@ -341,11 +341,7 @@ write_db $build_dir/7_tree.odb
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
-# Mirroring runs on one thread: on four threads and on two it mirrored a different one of some 16,500 cells
-# from the same database in different runs (runs/14), and the detailed router starts from the result.
-set_thread_count 1
 optimize_mirroring
-set_thread_count $num_threads
 check_placement -verbose
 global_connect
 

@@ -6,11 +6,7 @@ source flow/setup.tcl
 load_design $build_dir/5_repair.odb
 
 detailed_placement
-# Mirroring runs on one thread: on four threads and on two it mirrored a different one of some 16,500 cells
-# from the same database in different runs (runs/14), and the detailed router starts from the result.
-set_thread_count 1
 optimize_mirroring
-set_thread_count $num_threads
 check_placement -verbose
 global_connect
 
