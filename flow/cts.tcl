@@ -341,7 +341,9 @@ write_db $build_dir/7_tree.odb
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
-optimize_mirroring
+# The mirroring pass that follows the tree runs at the start of the global route stage instead, on the
+# database as read: run here, after the repairs in the same session, it mirrored a different one of some
+# 16,500 cells in different runs of the same input, and on the database as read it repeated (runs/14).
 check_placement -verbose
 global_connect
 

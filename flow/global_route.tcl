@@ -8,6 +8,9 @@ source flow/setup.tcl
 # register that is nearest the mean arrival on routed wires, as in sign-off. Read before any parasitics, the
 # constraints took a register up to 17 ps away from it on route-3.
 load_design $build_dir/7_cts.odb {
+    # Mirroring after the tree, on the database as read (see flow/cts.tcl)
+    optimize_mirroring
+
     # Routing layers
     # Signals and clocks stay on M2 to M7, because M8 and M9 carry the supply.
     set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
