@@ -158,11 +158,32 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - first iteration p1 13,644, g1 17,484 markers
      - p1: 12,333, g1: 12,366 (design area)
      - not counted
+   * - can-1 to can-4 (database order and mirroring probes, placement to the clock tree)
+     - f1741af
+     - clock tree (can-1 and can-4: single steps on saved databases)
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - not counted
+   * - build A of can-3 (``make signoff`` of cb3554d, stopped in detailed routing)
+     - f1741af
+     - global route
+     - +8.3 at global route
+     - 0
+     - +11.8 at global route
+     - 0
+     - not run
+     - not measured
+     - not counted
 
 eco-1 was judged by signoff's logic, timing, layout and deck checks only: hold -2.8 ps on 2 endpoints, and LVS fails on
 four M2 shapes missing from its GDS (runs/05).
 
 try-1 is recorded in runs/07, route-2 in runs/08, the tree trials in runs/09, route-3 in runs/10 and route-4 in runs/11, with
-the release run of route-4 in runs/12; route-5 and the routing trials p1 and g1 are in runs/13.
+the release run of route-4 in runs/12; route-5 and the routing trials p1 and g1 are in runs/13; the order and
+mirroring probes can-1 to can-4 and build A are in runs/14.
 Route-2's hold figure is after the scripted ECO (2 swaps), route-3's after 18 swaps, route-3b's after 58 and route-4's
 after 6, route-5's after 10.

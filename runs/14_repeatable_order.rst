@@ -1,0 +1,118 @@
+Repeatable database order and mirroring (can-1 to can-4), and route-6
+======================================================================
+
+Route-5 (runs/13) showed that a fresh build does not repeat: the timing-driven global placement listed four of its
+buffers in another order from run to run, and the detailed router, which follows database order, then routed
+differently. This record covers the fix, the probes that tested it stage by stage, a second cause that they found
+(the mirroring pass after the clock tree), and the fresh build route-6 of the fixed flow.
+
+The cause, read in the database
+-------------------------------
+
+An OpenDB table hands out free slots last-freed first. The timing-driven global placement removes buffers (2,767 and
+1,247 in its two passes) and inserts others, so the slots that its new buffers take, and the order of the free slots
+left for later stages, depend on the order in which it freed them. On the three placed databases of runs/13 (route-4,
+route-5 and a direct run of the same input), the ten buffers ``place1640`` to ``place1649`` sat in the slots 9, 138
+to 144, 177 and 178 in three different assignments.
+
+The fix: ``flow/canonical_order.tcl``
+-------------------------------------
+
+At the end of placement, repair and the clock tree stage, before the database is written, the step
+
+- destroys the instances and nets that the stage created (a net on a port keeps its slot);
+- fills the instance and net tables with placeholders until a new page of the table is reached with every slot below
+  it taken, and destroys the placeholders in descending slot order, so that the free slots are listed in ascending
+  order;
+- creates the nets and instances again in name order; meanwhile placeholder instances hold every free slot of the
+  pin table and 64 fresh pages of it, so that the new instances take their pins in ascending order, and the fresh
+  pages are released last, for the next stage's new cells;
+- connects every pin again in name order, copies cell, position, orientation, status, source, flags and a net's
+  routing rule (the clock tree's nets carry one), and fails if the sorted content before and after differs.
+
+A cell has at least two pins, so the pin table's older free slots cannot be put in order one by one; they stay below
+the fresh pages in whatever order the stage left them. The step takes 12 to 20 s on the placed database, and the
+placed database grows from 27.7 to 29.0 MB.
+
+``scripts/canonical_check.tcl`` runs the step on a placed database and then again with a planted fault (one
+re-created buffer gets another cell); the content check stopped the planted fault (``canonical_order: the database
+content changed``) on route-4's placed database after the step, and CI runs the check on its own placement.
+``scripts/db_compare.tcl`` gained an ordered mode (``ORDER=1``: database order, each net's pins in the order the
+database keeps them, each instance's pin slots).
+
+Probes
+------
+
+can-1, the step alone on the three placed databases of runs/13 (commit cb3554d's step):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Result
+   * - raw route-4 against raw route-5, ``db_compare`` ``ORDER=1``
+     - fails at the first instance line: ``place1644`` against ``place1640``
+   * - after the step, route-4 against route-5 and route-4 against the direct run, ``ORDER=1``
+     - same content in the same order
+   * - after the step, 3,000 probe buffers and 3,000 probe nets created in each
+     - the same instance, net and pin slots in all three
+   * - after the step, files byte for byte
+     - 272 and 249 bytes differ (the pin table's older free slots)
+
+The first version of the step (f2841d2) gave the new objects back their own set of slots, which was not the same set
+in route-4's and route-5's databases (``place1618`` ended in slot 140 against 138); the second (b7c14bc)
+stopped at a page start inside the table and was corrected to accept only a page above every slot in use; the third
+(b7b6d19, amended as cb3554d) added the fresh pin pages, after can-2 below showed that the pin slots mattered.
+
+can-2 and can-3, the flow from the same power-grid database in three contexts: ``make signoff`` on a fresh clone
+(build A), ``make`` in a second clone (p1), and the stage scripts run directly (p2), four threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - can-2 (b7c14bc: no fresh pin pages)
+     - can-3 (cb3554d)
+   * - 3_pdn (also equal to route-4's)
+     - equal in all three
+     - equal in all three
+   * - 4_place, 5_repair, 6_detail
+     - A and p1 byte-equal; p2 differs in about 200 bytes, same order
+     - byte-equal in all three
+   * - 7_tree (the clock tree before its repair)
+     - A and p1 byte-equal; p2 the same cells and nets, other pin slots
+     - byte-equal in all three
+   * - 7_cts
+     - p1 and p2: ``delaybuf_99_clk`` mirrored in one and not in the other
+     - each pair differs in one delay buffer's orientation (``delaybuf_99_clk``, ``delaybuf_5_pclk``); 16,554,
+       16,553 and 16,552 cells mirrored (route-4 and route-5: 16,551 both)
+
+So the step repeats placement, repair and detailed placement in every context tried, and the clock tree itself; the
+difference arises after 7_tree. can-4 replayed the post-tree steps of ``flow/cts.tcl`` on build A's 7_tree, with the
+database listed in order after each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Setup repair, hold repair (6,212 buffers), detailed placement
+     - Mirroring in the same session
+   * - three on one thread
+     - equal
+     - equal (16,541)
+   * - two on two threads
+     - equal, and equal to the one-thread runs
+     - differ in one cell (16,541 and 16,542)
+   * - eight on the detailed placement written and read back (four on four threads, four on one)
+     - not run
+     - equal (16,540)
+
+The pass is repeatable on a database as read, on any thread count, and not after the repairs in the same session,
+even with the same database content, order and pin slots. A first change (327e55c) ran the pass on one thread in the
+same session; it was reverted before its build reached the clock tree, since the replays pointed at the session's
+history rather than the pass's threads. The pass now runs first in the global route stage, on 7_cts as read (c3c74f3).
+The pass in detailed placement already runs on a database as read, and 6_detail was byte-equal in all six runs of
+can-2 and can-3.
+
+Build A of can-3 reached detailed routing (global route: setup +8.3 ps, hold +11.8 ps at FF, 362,830 um, against
+route-4's +6.4, +12.0 and 362,977) and was stopped there, since its clock tree stage was not repeatable.
