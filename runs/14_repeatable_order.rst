@@ -114,5 +114,24 @@ history rather than the pass's threads. The pass now runs first in the global ro
 The pass in detailed placement already runs on a database as read, and 6_detail was byte-equal in all six runs of
 can-2 and can-3.
 
+can-5 ran the fixed flow (c3c74f3) in three contexts: route-6 (below), ``make grt`` in a second clone (p3), and CI's
+placement (``.ci/run`` on a fresh clone of f62e7f2, which has the same stage inputs up to placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - route-6 against p3 (and CI)
+   * - 4_place
+     - same content in the same order (``db_compare`` ``ORDER=1``); 222 bytes differ, and p3's and CI's files are
+       byte-equal; route-6's is byte-equal to build A's of can-3
+   * - 5_repair, 6_detail, 7_tree, 7_cts
+     - same content in the same order; the same 222 bytes differ
+   * - 8_grt (after the mirroring pass and the global route with its two repair rounds)
+     - same content in the same order; the same 222 bytes differ, so the global route guides are equal too
+
+The 222 bytes lie in the pin table's older free slots, below the fresh pages (the residue named above); the ordered
+listings include every cell's pin slots, and those were equal at every stage.
+
 Build A of can-3 reached detailed routing (global route: setup +8.3 ps, hold +11.8 ps at FF, 362,830 um, against
 route-4's +6.4, +12.0 and 362,977) and was stopped there, since its clock tree stage was not repeatable.
