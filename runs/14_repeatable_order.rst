@@ -130,8 +130,9 @@ placement (``.ci/run`` on a fresh clone of f62e7f2, which has the same stage inp
    * - 8_grt (after the mirroring pass and the global route with its two repair rounds)
      - same content in the same order; the same 222 bytes differ, so the global route guides are equal too
 
-The 222 bytes lie in the pin table's older free slots, below the fresh pages (the residue named above); the ordered
-listings include every cell's pin slots, and those were equal at every stage.
+The 222 bytes were not located in the file; the residue named above (the pin table's older free slots) is the one
+difference that the step leaves by design. The ordered listings include every cell's pin slots, and those were equal
+at every stage.
 
 Build A of can-3 reached detailed routing (global route: setup +8.3 ps, hold +11.8 ps at FF, 362,830 um, against
 route-4's +6.4, +12.0 and 362,977) and was stopped there, since its clock tree stage was not repeatable.
