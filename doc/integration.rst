@@ -19,6 +19,12 @@ arcs, by up to 25 ps at SS (clock to ``out1_data[9]``, 771 against 796 ps at the
 12 ps at FF. A package written by ``make handoff`` from a new build therefore belongs to that
 build's layout and GDS and must not be mixed with route-4's views.
 
+The flow now gives the objects that each stage creates their database slots in name order and mirrors cells after
+the clock tree on the database as read, which made two builds agree up to global route. Route-6, the first build of
+that flow, has the same LEF abstract as route-4; its views are committed in the repository after release 1.0. Until
+a fresh build of one commit passes sign-off against its committed views, release 1.0 and route-4's package remain
+the signed-off hand-off, and route-6's views belong to route-6's layout only.
+
 Package
 =======
 

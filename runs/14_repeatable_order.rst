@@ -136,3 +136,92 @@ at every stage.
 
 Build A of can-3 reached detailed routing (global route: setup +8.3 ps, hold +11.8 ps at FF, 362,830 um, against
 route-4's +6.4, +12.0 and 362,977) and was stopped there, since its clock tree stage was not repeatable.
+
+Route-6
+-------
+
+Route-6 is ``make signoff`` on a fresh clone of commit c3c74f3 with ``build/`` a link to an empty cache folder, four
+threads a stage and twelve for detailed routing. It started at 00:35 UTC and ended at 04:03 (3 h 28 min). Detailed
+routing took 1 h 39 min (17.8 CPU hours), from 12,832 markers after the first iteration (route-4: 13,218) to none
+after the fourth; route-4's took 2 h 12 min, route-5's 2 h 38 min beside routing trials. The sign-off run ended::
+
+    FAIL  rebuilt      1 of 4 items passed, 0 s
+          fail views/jerez_bis_SS.lib: 446 entries differ from build/jerez_bis/views/jerez_bis_SS.lib: ...
+          fail views/jerez_bis_TT.lib: 441 entries differ ...
+          fail views/jerez_bis_FF.lib: 445 entries differ ...
+    ...
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL jerez_bis (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+
+The committed views were route-4's, so this failure was expected; the LEF was equal. Every other check passed, and
+so did every project script after it and ``make handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-6
+     - route-5
+   * - Setup at SS, func (ps)
+     - +23.9
+     - +27.1
+   * - Hold at FF / TT / SS (ps)
+     - +6.2 / +11.8 / +14.2
+     - +6.0 / +12.0 / +17.3
+   * - Port skew, clk (ps)
+     - 22.3
+     - 23.3
+   * - Static drop, worst rail
+     - 1.57%
+     - 1.57%
+   * - Placed cells, wire length
+     - 53,607, 279,352 um
+     - 53,608, 279,303 um
+   * - Router markers, DRC
+     - 0, pass
+     - 0, pass
+   * - clk at SS, min / mean / max, skew (``scripts/clock_report.tcl``)
+     - 591 / 624 / 651 ps, 60
+     - 590 / 623 / 649 ps, 58
+   * - Scan shift (``scripts/scan_shift.sh``)
+     - 8 chains, 9,699 bits, 0 mismatches
+     - the same
+   * - Reset four-state simulation
+     - pass
+     - pass
+   * - SLVT share, gated flops (``scripts/cell_stats.tcl``)
+     - 0.8% (418 of 53,439), 98.5% (7,942 of 8,059)
+     - 0.8%, 98.5%
+   * - Partial and idle load against full (``scripts/power.tcl``, TT)
+     - 59.4% (20.387 of 34.333 mW), 5.5% (1.895 mW)
+     - 59.4%, 5.5%
+
+Route-6's Liberty views were then committed (ade6860). A fresh ``make signoff`` of a commit that holds them and the
+same stage inputs is the run that can close the block; it was not run in this session.
+
+Routing trial g2
+----------------
+
+runs/13 left a deeper cut of M2 and M3 capacity as the next routing trial. g2 took p3's 7_cts (the same content and
+order as route-6's), ran the global route stage with M2 at 0.75 and M3 at 0.65 (0.65 and 0.55 in the flow) on three
+threads, and the first detailed iteration on three threads (``scripts/route_markers.tcl``), beside route-6's
+detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at global route (ps)
+     - Hold at global route, FF (ps)
+     - First-iteration markers
+   * - route-6 (flow, four threads; twelve in routing)
+     - +9.4
+     - +11.9
+     - 12,832
+   * - g2 (M2 0.75, M3 0.65; three threads)
+     - +11.9
+     - +2.9
+     - 12,506 (M2 5,990, M3 3,301, M4 2,086; end-of-line keep-out on M2 2,556)
+
+The deeper cut takes 2.5% off the first iteration and still leaves 48% of the markers on M2; the global route stage's
+hold repair ended 9 ps lower (on three threads, so not compared like for like). It is not taken into the flow.

@@ -168,6 +168,26 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - not run
      - not measured
      - not counted
+   * - route-6 (clean build of c3c74f3, the repeatable flow; full sign-off)
+     - f1741af
+     - GDS, views, ``signoff run`` (fails ``rebuilt`` only, against route-4's views) and own scripts
+     - +23.9
+     - 0
+     - +6.2
+     - 0
+     - 0 router markers, DRC pass
+     - 12,257 (7,928 cells, 4,329 macros)
+     - 53,607
+   * - g2 (routing trial on p3's databases: M2 at 0.75, M3 at 0.65)
+     - f1741af
+     - global route and the first detailed iteration
+     - +11.9 at global route
+     - 0
+     - +2.9 at global route
+     - 0
+     - first iteration 12,506 markers
+     - not measured
+     - not counted
    * - build A of can-3 (``make signoff`` of cb3554d, stopped in detailed routing)
      - f1741af
      - global route
@@ -184,6 +204,6 @@ four M2 shapes missing from its GDS (runs/05).
 
 try-1 is recorded in runs/07, route-2 in runs/08, the tree trials in runs/09, route-3 in runs/10 and route-4 in runs/11, with
 the release run of route-4 in runs/12; route-5 and the routing trials p1 and g1 are in runs/13; the order and
-mirroring probes can-1 to can-4 and build A are in runs/14.
+mirroring probes can-1 to can-5, build A, route-6 and trial g2 are in runs/14.
 Route-2's hold figure is after the scripted ECO (2 swaps), route-3's after 18 swaps, route-3b's after 58 and route-4's
-after 6, route-5's after 10.
+after 6, route-5's after 10, route-6's after 8.

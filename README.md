@@ -16,14 +16,27 @@ doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 Release 1.0 is commit e369fef on the layout route-4. `signoff run signoff/jerez_bis.toml --release` at e369fef on
 route-4's build ended `SIGNOFF PASS jerez_bis: 31 passed; not applicable: frozen, antenna, levels`, and every project
-script passes on route-4 (runs/12). Commits after e369fef change only records, documents and a comparison script.
+script passes on route-4 (runs/12). Commits after e369fef add the database-order step and move the mirroring pass
+(runs/14), commit route-6's views, and change records, documents and checking scripts.
 
-A fresh build does not repeat route-4. Route-5, `make signoff` in one pass on a fresh clone of commit 589ff95 (the
+A fresh build did not repeat route-4. Route-5, `make signoff` in one pass on a fresh clone of commit 589ff95 (the
 release's stage inputs), ended `SIGNOFF FAIL jerez_bis (not signed off): 30 passed; failed: rebuilt; not applicable:
 frozen, antenna, levels`: its layout differs from route-4's, and its timing views differ from the committed ones in
 100 to 104 entries per corner, beyond the comparison's 1% (runs/13). Every other check and every project script
 passed on route-5. Release 1.0 is therefore signed off on route-4's build alone, and the block is not closed until
 one fresh build of one commit passes (see Open).
+
+Two causes were found and changed in the flow (runs/14): the order in which the database listed the buffers that placement makes
+(`flow/canonical_order.tcl` now gives the objects that placement, repair and the clock tree stage create their
+database slots in name order), and the mirroring pass after the clock tree, which gave different results when run
+in the same session as the tree's repairs (it now runs at the start of the global route stage, on the database as
+read). With both, two builds in different clones agreed in content and database order at every stage up to global
+route (runs/14, can-5). Route-6 is the fresh `make signoff` of the fixed flow (commit c3c74f3), in one pass from an empty build folder
+(3 h 28 min, detailed routing 1 h 39 min on twelve threads): its sign-off ended `SIGNOFF FAIL jerez_bis (not signed
+off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels`, failing only the comparison with the
+committed views, which were route-4's; every project script and `make handoff` passed (setup +23.9 ps, hold +6.2 ps
+at FF, partial load 59.4%, idle 5.5%; runs/14). Route-6's views are now committed (ade6860). A fresh build of a commit
+with these views is the run that can close the block, and has not been run yet.
 
 The figures below come from the RTL of commit f1741af (frozen since) and the layout route-4, which `make signoff`
 built in one pass from a fresh clone of commit bcaa798 with an empty build folder (runs/11). That run's sign-off
@@ -50,22 +63,23 @@ Closed:
 - The hand-off package (`make handoff`): the LEF leaves the keep-out open and matches the routed DEF, each corner's
   Liberty matches STA on the routed database, and the SDC's reference registers are taken from the routed block
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11).
-- CI (`.ci/run`) runs coverage and passed in 846 s at commit bcaa798, 801 s at c6c2ddf and 912 s at fe2f060.
+- CI (`.ci/run`) runs coverage and the database-order check, and passed in 846 s at commit bcaa798, 801 s at c6c2ddf,
+  912 s at fe2f060 and 813 s at f62e7f2.
 
 Open:
-- The build is not repeatable from a commit, so `make signoff` on a fresh clone fails `rebuilt` (route-5, runs/13).
-  Synthesis, floorplan and grid repeat byte for byte. The timing-driven global placement lists four of the buffers
-  that it makes in an order that changed between runs of the same input (three different orders in twelve runs,
-  unchanged by address randomization, a longer build path or a larger environment), and detailed routing, which
-  follows the database's order, then routes differently: the placed cells, their positions and nets were the same
-  in route-4 and route-5 up to global route (`scripts/db_compare.tcl`). The next step is to fix the order after
-  placement (cells and nets written and read back in sorted order, or the placer's order found), then one build
-  whose views are committed, then a fresh build of that commit.
-- Detailed routing took 2 h 12 min on twelve threads (22.6 CPU hours). The first iteration's 13,218 markers lie in
-  the densest rows of standard cells (the FFT and the lane channel), 53% on M2 and mostly its end-of-line keep-out,
+- No fresh build of one commit has yet passed sign-off against views committed from the same flow. The order fix
+  makes builds agree up to global route in the contexts tried (runs/14, can-5); whether detailed routing, the ECO
+  pass and fill repeat from an equal global route was not tested (two routed builds of the repeatable flow have not
+  been compared), and the pin table's older free slots still differ between builds (222 bytes of the database).
+  The next step is a fresh `make signoff` of a commit that holds route-6's views.
+- Detailed routing took 2 h 12 min on twelve threads (22.6 CPU hours) for route-4 and 1 h 39 min (17.8 CPU hours,
+  12,832 first-iteration markers) for route-6, where `signoff help closing` gives about 50 minutes on eight cores
+  for a flat design of this size. Route-4's 13,218 first-iteration markers lie in the densest rows of standard
+  cells (the FFT and the lane channel), 53% on M2 and mostly its end-of-line keep-out,
   not at the macro edges or on the M5 straps (runs/11). Two trials judged on the first iteration did not cure it
   (runs/13): a site of padding beside every cell (13,644 markers) and the platform's flat global-route adjustment
-  of 0.25 (17,484 markers, more wire on M2 and M3); the cut of M2 and M3 capacity helps, and a deeper one is the next trial.
+  of 0.25 (17,484 markers, more wire on M2 and M3); a deeper cut of M2 and M3 capacity (g2, runs/14) took 2.5% off
+  the first iteration and lowered hold at global route, and was not taken.
 - The clock tree with BUFx4 stages is 42 ps longer on average than route-3's at SS (mean 623 ps) and needed 6,205
   hold buffers after the tree (route-3: 2,375); the partial-load margin is 0.6 points.
 
@@ -100,7 +114,7 @@ that includes them is an estimate. Signoff's total at TT is 61.7 mW, macros incl
 SS, TT and FF (each written in a session of its own, from constraints without a driving cell on the clocks), the gate
 netlist, the SPEF, self-contained SDC for `func` and `shift`, a power and drop summary read from the sign-off report
 and the power script, and doc/integration.rst. The SDC's reference registers for the port budgets are taken from the routed block by
-`flow/handoff_sdc.tcl`. The views in `views/` are route-4's, written by `flow/views.tcl`.
+`flow/handoff_sdc.tcl`. The views in `views/` are route-6's, written by `flow/views.tcl` (release 1.0 holds route-4's).
 
 ## Building
 
@@ -110,7 +124,7 @@ platform in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` beside the flow through global placement, then the early sign-off run and the floorplan check |
+| `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` beside the flow through global placement, then the early sign-off run, the floorplan check and the database-order check |
 | `make detail` | synthesis, floorplan, power grid, scan stitching, placement, repair and detailed placement |
 | `make final` / `make gds` | clock tree, global and detailed routing (about two hours on twelve threads), the hold ECO by cell swaps, fill, the final database and the GDS |
 | `make signoff` | every stage from a clean checkout, the hand-off views, then `signoff run signoff/jerez_bis.toml`, the project's own scripts and `make handoff`; each check runs even after one fails, and the target fails at the end if any did |
@@ -128,4 +142,6 @@ gated-flop share), `scripts/power.tcl` (full, partial and idle power at TT from 
 `scripts/reset_xcheck.sh` (four-state reset simulation in Icarus), `scripts/check_lef.py` (the LEF abstract against
 the routed DEF), `scripts/check_views.tcl` (each corner's Liberty against STA on the routed database) and
 `scripts/route_markers.tcl` with `scripts/route_markers.py` (the first detailed-routing iteration's markers by layer,
-rule and place) and `scripts/db_compare.tcl` (two databases' cells and nets compared in sorted order).
+rule and place), `scripts/db_compare.tcl` (two databases' cells and nets compared in sorted order, or with `ORDER=1`
+in database order) and `scripts/canonical_check.tcl` (the database-order step of `flow/canonical_order.tcl` on a
+placed database, and its content check against a planted fault, in CI).
