@@ -26,17 +26,17 @@ frozen, antenna, levels`: its layout differs from route-4's, and its timing view
 passed on route-5. Release 1.0 is therefore signed off on route-4's build alone, and the block is not closed until
 one fresh build of one commit passes (see Open).
 
-Two causes were found and changed in the flow (runs/14): the order in which the database listed the buffers that placement makes
-(`flow/canonical_order.tcl` now gives the objects that placement, repair and the clock tree stage create their
-database slots in name order), and the mirroring pass after the clock tree, which gave different results when run
-in the same session as the tree's repairs (it now runs at the start of the global route stage, on the database as
-read). With both, two builds in different clones agreed in content and database order at every stage up to global
-route (runs/14, can-5). Route-6 is the fresh `make signoff` of the fixed flow (commit c3c74f3), in one pass from an empty build folder
-(3 h 28 min, detailed routing 1 h 39 min on twelve threads): its sign-off ended `SIGNOFF FAIL jerez_bis (not signed
-off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels`, failing only the comparison with the
-committed views, which were route-4's; every project script and `make handoff` passed (setup +23.9 ps, hold +6.2 ps
-at FF, partial load 59.4%, idle 5.5%; runs/14). Route-6's views are now committed (ade6860). A fresh build of a commit
-with these views is the run that can close the block, and has not been run yet.
+Two causes were found and changed in the flow (runs/14): the order in which the database listed the buffers that
+placement makes (`flow/canonical_order.tcl` now gives the objects that placement, repair and the clock tree stage
+create their database slots in name order), and the mirroring pass after the clock tree, which gave different results
+when run in the same session as the tree's repairs (it now runs at the start of the global route stage, on the
+database as read). With both, two builds in different clones agreed in content and database order at every stage up to
+global route (runs/14, can-5). Route-6 is the fresh `make signoff` of the fixed flow (commit c3c74f3), in one pass
+from an empty build folder (3 h 28 min, detailed routing 1 h 39 min on twelve threads): its sign-off ended `SIGNOFF
+FAIL jerez_bis (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels`, failing only
+the comparison with the committed views, which were route-4's; every project script and `make handoff` passed (setup
++23.9 ps, hold +6.2 ps at FF, partial load 59.4%, idle 5.5%; runs/14). Route-6's views are now committed (ade6860). A
+fresh build of a commit with these views is the run that can close the block, and has not been run yet.
 
 The figures below come from the RTL of commit f1741af (frozen since) and the layout route-4, which `make signoff`
 built in one pass from a fresh clone of commit bcaa798 with an empty build folder (runs/11). That run's sign-off
