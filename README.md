@@ -64,7 +64,7 @@ Closed:
   Liberty matches STA on the routed database, and the SDC's reference registers are taken from the routed block
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11).
 - CI (`.ci/run`) runs coverage and the database-order check, and passed in 846 s at commit bcaa798, 801 s at c6c2ddf,
-  912 s at fe2f060 and 813 s at f62e7f2.
+  912 s at fe2f060, 813 s at f62e7f2 and 981 s at 3f986d2.
 
 Open:
 - No fresh build of one commit has yet passed sign-off against views committed from the same flow. The order fix
