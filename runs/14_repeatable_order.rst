@@ -1,5 +1,5 @@
-Repeatable database order and mirroring (can-1 to can-4), and route-6
-======================================================================
+Repeatable database order and mirroring (can-1 to can-5), route-6 and trial g2
+===============================================================================
 
 Route-5 (runs/13) showed that a fresh build does not repeat: the timing-driven global placement listed four of its
 buffers in another order from run to run, and the detailed router, which follows database order, then routed

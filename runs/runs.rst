@@ -158,9 +158,9 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - first iteration p1 13,644, g1 17,484 markers
      - p1: 12,333, g1: 12,366 (design area)
      - not counted
-   * - can-1 to can-4 (database order and mirroring probes, placement to the clock tree)
+   * - can-1 to can-5 (database order and mirroring probes, placement to global route)
      - f1741af
-     - clock tree (can-1 and can-4: single steps on saved databases)
+     - global route (can-1 and can-4: single steps on saved databases)
      - not measured
      - not measured
      - not measured
