@@ -7,73 +7,51 @@ pair in the other window. The two sub-band streams leave on 32-bit valid/ready p
 offsets, enables, bin ranges and the coefficient banks. The block is one flat ASAP7 layout at 1.1 GHz (SS) with seven
 SRAM macros, about 44,700 cells at synthesis and 53,400 routed.
 
-![Routed Jerez-BIS (route-4)](runs/layout.png)
+![Routed Jerez-BIS (route-7)](runs/layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review of the plan is in
 doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 ## Status
 
-Release 1.0 is commit e369fef on the layout route-4. `signoff run signoff/jerez_bis.toml --release` at e369fef on
-route-4's build ended `SIGNOFF PASS jerez_bis: 31 passed; not applicable: frozen, antenna, levels`, and every project
-script passes on route-4 (runs/12). Commits after e369fef add the database-order step and move the mirroring pass
-(runs/14), commit route-6's views, and change records, documents and checking scripts.
+The block is signed off on a fresh build. Route-7 is `make signoff` in one pass on a fresh clone of commit 1805b31
+with an empty build folder (1 h 34 min, detailed routing 38 min on twelve threads): it ended `SIGNOFF PASS
+jerez_bis: 31 passed; not applicable: frozen, antenna, levels`, every project script passed, and `make handoff` built
+the package (runs/15). The rebuilt timing views equalled the committed ones, which route-6 had written on an earlier
+machine, so the flow repeated from an empty build folder. `signoff run signoff/jerez_bis.toml --record` at 1805b31 on
+route-7's build also ended SIGNOFF PASS and wrote runs/signoff.csv. The figures below come from route-7 (commit
+1805b31, RTL of f1741af, frozen since); they equal route-6's (runs/14). Commits after 1805b31 change records,
+documents and `scripts/shrink_png.py` (the picture reducer), none of them a stage input.
 
-A fresh build did not repeat route-4. Route-5, `make signoff` in one pass on a fresh clone of commit 589ff95 (the
-release's stage inputs), ended `SIGNOFF FAIL jerez_bis (not signed off): 30 passed; failed: rebuilt; not applicable:
-frozen, antenna, levels`: its layout differs from route-4's, and its timing views differ from the committed ones in
-100 to 104 entries per corner, beyond the comparison's 1% (runs/13). Every other check and every project script
-passed on route-5. Release 1.0 is therefore signed off on route-4's build alone, and the block is not closed until
-one fresh build of one commit passes (see Open).
-
-Two causes were found and changed in the flow (runs/14): the order in which the database listed the buffers that
-placement makes (`flow/canonical_order.tcl` now gives the objects that placement, repair and the clock tree stage
-create their database slots in name order), and the mirroring pass after the clock tree, which gave different results
-when run in the same session as the tree's repairs (it now runs at the start of the global route stage, on the
-database as read). With both, two builds in different clones agreed in content and database order at every stage up to
-global route (runs/14, can-5). Route-6 is the fresh `make signoff` of the fixed flow (commit c3c74f3), in one pass
-from an empty build folder (3 h 28 min, detailed routing 1 h 39 min on twelve threads): its sign-off ended `SIGNOFF
-FAIL jerez_bis (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels`, failing only
-the comparison with the committed views, which were route-4's; every project script and `make handoff` passed (setup
-+23.9 ps, hold +6.2 ps at FF, partial load 59.4%, idle 5.5%; runs/14). Route-6's views are now committed (ade6860). A
-fresh build of a commit with these views is the run that can close the block, and has not been run yet.
-
-The figures below come from the RTL of commit f1741af (frozen since) and the layout route-4, which `make signoff`
-built in one pass from a fresh clone of commit bcaa798 with an empty build folder (runs/11). That run's sign-off
-ended `SIGNOFF FAIL jerez_bis (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels`:
-every check passed but the comparison of the committed timing views, which were still route-3b's. Every project
-script passed on route-4, and `make handoff` built the package. Route-4's views were then committed (1c0cd95).
+Release 1.0 is commit e369fef on the layout route-4 (runs/12). A `--release` run on route-7's build has not been run.
 
 Closed:
 - Function: the bench passes all its runs against the reference model, and the workload and partial runs fail when
   the block period exceeds 128 cycles (seen on a planted one-cycle stall, also a sign-off fault entry). Coverage
   (100% of lines, 99.7% of branches), gate-level simulation of the synthesized and final netlists, equivalence, rtl
   and mutants (28 of 30 overall, 18 of 20 in control logic) pass in sign-off.
-- Setup and hold in both modes at SS, TT and FF on extracted parasitics with 5% OCV: setup +19.7 ps, hold +6.1 ps at
-  FF, which keeps the 5 ps that the top's flat timing takes from a block. The port hold miss of route-3 came from
+- Setup and hold in both modes at SS, TT and FF on extracted parasitics with 5% OCV: setup +23.9 ps, hold +6.2 ps at
+  FF (route-7), which keeps the 5 ps that the top's flat timing takes from a block. The port hold miss of route-3 came from
   the flow reading its constraints before its parasitics, so that the port budgets counted from another register
   than sign-off's (17 ps at FF); the routed stages now read parasitics first.
 - Partial-load power: 59.4% of full load at TT (limit 60%), with the clock tree's delay and trim stages as BUFx4.
   Idle 5.5% (limit 15%).
-- Slew, capacitance and fanout; clock slew; port skew (23.5 ps on clk, 11.8 ps on pclk at SS); static drop (1.46% VDD,
+- Slew, capacitance and fanout; clock slew; port skew (22.3 ps on clk, 15.4 ps on pclk at SS, route-7); static drop (1.46% VDD,
   1.57% VSS against 2%); routing, DRC, LVS (ASAP7 stock-block rules), grid, macros, placement, crossings,
   constraints, exceptions and the frozen outline (21,956 um2, goal 21,500 to 22,100).
-- The project's own checks on route-4: scan shift through all eight chains (9,699 bits, no mismatch), the four-state
+- The project's own checks on route-7 (and route-4): scan shift through all eight chains (9,699 bits, no mismatch), the four-state
   reset simulation, the clock report, SLVT share, gated flops, both power ratios and the floorplan check.
 - The hand-off package (`make handoff`): the LEF leaves the keep-out open and matches the routed DEF, each corner's
   Liberty matches STA on the routed database, and the SDC's reference registers are taken from the routed block
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11).
 - CI (`.ci/run`) runs coverage and the database-order check, and passed in 846 s at commit bcaa798, 801 s at c6c2ddf,
-  912 s at fe2f060, 813 s at f62e7f2 and 981 s at 3f986d2.
+  912 s at fe2f060, 813 s at f62e7f2, 981 s at 3f986d2 and 513 s at 1805b31 (on the newly laid machine).
 
 Open:
-- No fresh build of one commit has yet passed sign-off against views committed from the same flow. The order fix
-  makes builds agree up to global route in the contexts tried (runs/14, can-5); whether detailed routing, the ECO
-  pass and fill repeat from an equal global route was not tested (two routed builds of the repeatable flow have not
-  been compared), and the pin table's older free slots still differ between builds (222 bytes of the database).
-  The next step is a fresh `make signoff` of a commit that holds route-6's views.
-- Detailed routing took 2 h 12 min on twelve threads (22.6 CPU hours) for route-4 and 1 h 39 min (17.8 CPU hours,
-  12,832 first-iteration markers) for route-6, where `signoff help closing` gives about 50 minutes on eight cores
+- A `--release` run on route-7's build (the release bars) was not run; release 1.0 remains route-4's.
+- Detailed routing took 2 h 12 min on twelve threads (22.6 CPU hours) for route-4, 1 h 39 min (17.8 CPU hours,
+  12,832 first-iteration markers) for route-6 and 38 min (6.7 CPU hours, the same 12,832 markers) for route-7 on a
+  faster machine, where `signoff help closing` gives about 50 minutes on eight cores
   for a flat design of this size. Route-4's 13,218 first-iteration markers lie in the densest rows of standard
   cells (the FFT and the lane channel), 53% on M2 and mostly its end-of-line keep-out,
   not at the macro edges or on the M5 straps (runs/11). Two trials judged on the first iteration did not cure it
@@ -89,24 +67,24 @@ Open:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Block rate, workload and partial | 128 cycles a block | 128 and 128 on RTL, synthesized and final netlists | signoff bench and gatesim, `+test=workload`, `+test=partial` |
-| Setup at SS, func and shift, 0.909 ns, 5% OCV | slack >= 0 | +19.7 ps (func, `out1_ready` to a word clock gate in `output1`); shift +648 ps | route-4, signoff |
-| Hold at SS, TT and FF, both modes | slack >= 0; 5 ps at FF for the top | +6.1 ps at FF, +12.1 at TT, +17.9 at SS | route-4, signoff |
-| Port skew at port registers, clk | 5% of the period (45 ps) | 23.5 ps at SS | route-4, signoff |
-| Clock insertion and skew, clk at SS | no limit (OCV and hold repair grow with both) | 591 to 649 ps, skew 58 ps (route-3: 557 to 606, 50) | route-4, `scripts/clock_report.tcl` |
-| Cells | about 50,000 | 44,736 at synthesis, 53,440 routed | route-4, signoff and `scripts/cell_stats.tcl` |
-| Outline | 21,500 to 22,100 um2 | 21,956 um2, core 181.764 x 113.670 um | route-4, signoff goals |
-| Utilization | 52% at the start | 52% at the floorplan, 55.0% placed, 60% at global route | route-4, `scripts/check_floorplan.tcl` and the global route log |
-| SLVT share | at most 32% | 0.8% (423 of 53,440 cells) | route-4, `scripts/cell_stats.tcl` |
-| Flops behind clock gates | at least 90% | 98.5% (7,942 of 8,059) | route-4, `scripts/cell_stats.tcl` |
-| Idle power / full load (TT) | at most 15% | 5.5% (1.894 of 34.351 mW) | route-4, `scripts/power.tcl` |
-| Partial load / full load (TT) | at most 60% | 59.4% (20.392 of 34.351 mW) | route-4, `scripts/power.tcl` |
-| Static IR drop | 2% per rail | 1.46% VDD (10.2 mV), 1.57% VSS (11.0 mV) | route-4, signoff |
-| Slew, capacitance, fanout | Liberty and 0.32 ns | met (worst slew 0.273 ns) | route-4, signoff |
-| DRC, LVS | no error beyond a stock block's | pass, pass | route-4, signoff |
-| Router markers, antennas | none | 0, no antenna rules in the kit | route-4, signoff |
+| Setup at SS, func and shift, 0.909 ns, 5% OCV | slack >= 0 | +23.9 ps (func, `out1_ready` to a word clock gate in `output1`); shift +645 ps | route-7, signoff |
+| Hold at SS, TT and FF, both modes | slack >= 0; 5 ps at FF for the top | +6.2 ps at FF, +11.8 at TT, +14.2 at SS | route-7, signoff |
+| Port skew at port registers, clk | 5% of the period (45 ps) | 22.3 ps at SS | route-7, signoff |
+| Clock insertion and skew, clk at SS | no limit (OCV and hold repair grow with both) | 591 to 651 ps, skew 60 ps (route-3: 557 to 606, 50) | route-7, `scripts/clock_report.tcl` |
+| Cells | about 50,000 | 44,736 at synthesis, 53,439 routed | route-7, signoff and `scripts/cell_stats.tcl` |
+| Outline | 21,500 to 22,100 um2 | 21,956 um2, core 181.764 x 113.670 um | route-7, signoff goals |
+| Utilization | 52% at the start | 52% at the floorplan, 55.0% placed | route-7, `scripts/check_floorplan.tcl` and the global route log |
+| SLVT share | at most 32% | 0.8% (418 of 53,439 cells) | route-7, `scripts/cell_stats.tcl` |
+| Flops behind clock gates | at least 90% | 98.5% (7,942 of 8,059) | route-7, `scripts/cell_stats.tcl` |
+| Idle power / full load (TT) | at most 15% | 5.5% (1.895 of 34.333 mW) | route-7, `scripts/power.tcl` |
+| Partial load / full load (TT) | at most 60% | 59.4% (20.387 of 34.333 mW) | route-7, `scripts/power.tcl` |
+| Static IR drop | 2% per rail | 1.46% VDD (10.2 mV), 1.57% VSS (11.0 mV) | route-7, signoff |
+| Slew, capacitance, fanout | Liberty and 0.32 ns | met (worst slew 0.294 ns) | route-7, signoff |
+| DRC, LVS | no error beyond a stock block's | pass, pass | route-7, signoff |
+| Router markers, antennas | none | 0, no antenna rules in the kit | route-7, signoff |
 
 Power figures are standard-cell power at TT with bench activity; the macros have typical-only Liberty, so every figure
-that includes them is an estimate. Signoff's total at TT is 61.7 mW, macros included (route-4).
+that includes them is an estimate. Signoff's total at TT is 61.7 mW, macros included (route-7).
 
 ## Hand-off package
 
