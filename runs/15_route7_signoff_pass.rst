@@ -59,7 +59,7 @@ Port skew on clk at SS 22.3 ps (limit 45.45), clock slew at TT 38.5 ps (limit 60
 0.32), static drop 1.46% VDD and 1.57% VSS (limit 2%), 0 router markers, DRC and LVS pass.
 
 The routed picture runs/layout.png is route-7's 10_final.odb drawn by ``DB=build/jerez_bis/10_final.odb openroad
--exit scripts/picture.tcl`` and reduced by ``scripts/shrink_png.py`` (600 pixels across, 256 colours).
+-exit scripts/picture.tcl`` and reduced by ``scripts/shrink_png.py`` (600 pixels across, 256 colours); given a file that is not a PNG it exits with status 1 (tried once).
 
 Not run: a ``--release`` run on route-7's build; a comparison of route-7's stage databases with route-6's (route-6's
 build was on the earlier machine and is gone).
