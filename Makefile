@@ -139,6 +139,7 @@ OWN_CHECKS = \
 	"CLOCK_INPUT=$(FINAL) $(OPENROAD) scripts/clock_report.tcl" \
 	"scripts/scan_shift.sh $(FINAL)" \
 	"scripts/reset_xcheck.sh" \
+	"scripts/reset_edges.sh" \
 	"STATS_INPUT=$(FINAL) $(OPENROAD) scripts/cell_stats.tcl" \
 	"POWER_INPUT=$(FINAL) $(OPENROAD) scripts/power.tcl"
 signoff: all

@@ -159,8 +159,9 @@ run or layout record that covers it. Serious findings are marked S and minor one
        new gates' enables are cleared only from the second edge of reset, so a bank can see up to two edges.
      - The plan's reset row is restated. No data is lost, because each such edge is either an access already
        issued or an edge with the port disabled, so the RTL is unchanged.
-     - ``+test=core_reset`` (bit-exact output after a reset in mid-block). The number of edges at the macro pins
-       during reset is not probed by the testbench.
+     - ``+test=core_reset`` (bit-exact output after a reset in mid-block). ``scripts/reset_edges.sh`` counts the
+       edges at every SRAM clock pin over nine core resets in mid-block and fails above two for a bank. It found at
+       most two, all on the first two ``clk`` edges of reset, and failed with the limit set to 0 and with no traffic.
    * - R22
      - m
      - The scan order by clock leaf kept a chain's first flop in place but paired a synchronizer's stages only from
