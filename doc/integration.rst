@@ -6,64 +6,116 @@ Jerez-BIS is a flat ASAP7 block with seven SRAM macros, clocked by ``clk`` at 1.
 This note is for the owner of the level above, and goes with the hand-off package that ``make handoff`` writes to
 ``build/jerez_bis/handoff``.
 
-Every figure names the run it comes from in the column "run" or beside it. They come from route-8, the layout that
-``make signoff`` built in one pass from a clean clone of commit ac5e8ba with an empty build folder, from its sign-off
-run and the project's scripts after it, and from our own hand-off checks on that database. Route-8 is the layout of
-release 1.0.1 (tag release-1.0.1). The commits between ac5e8ba and the release change records, documents and
-scripts that no stage reads, and every stage's input stamp matched at the release commit. Its LEF abstract and its
-three timing views are byte for byte the views committed in the repository, which two earlier fresh builds of the
-same flow on other machines (route-6 and route-7) also wrote.
+Every figure names the run it comes from in the column "run" or beside it. They come from route-11, the layout that
+``make signoff`` built in one pass from a clean clone of commit d413573 with an empty build folder, from its sign-off
+run and the project's scripts after it, and from our own hand-off checks on that database. Route-11 is the layout of
+release 1.1 (tag release-1.1). The commits between d413573 and the release add this note and a reset probe to the
+checks that ``make signoff`` runs after the stages. No stage reads them, and every stage's input stamp matched at
+the release commit. Route-11's LEF abstract and its three timing views are byte for byte the views committed in the
+repository, which route-10, an earlier build of the same stage inputs, also wrote.
 
-This note describes release 1.0.1. The views committed after that release, and a package built from a later commit,
-belong to the release 1.1 candidate (route-10), whose ``clk`` insertion is about 150 ps shorter at SS, and are not
-covered here.
+Changes from release 1.0.1
+==========================
 
-Changes from release 1.0
-========================
+Release 1.1 keeps the function, outline, pins, constraints and targets of release 1.0.1 and recovers clock power.
+Each spectrum bank's SRAM has a read and a write clock gate in its wrapper, and each coefficient bank's SRAM one
+gate. The clock tree is built again with its gates sized by load and no padding beyond what balance needs, the SRAM
+clock pins are clocked about 40 ps ahead of the registers on purpose, and the scan chains are ordered again by clock
+leaf after the tree.
 
-Release 1.0 holds route-4's layout and views. A fresh build of its stage inputs did not repeat route-4, so a clean
-checkout of release 1.0 does not rebuild its own views. The flow now gives database objects their slots in name
-order, and release 1.0.1 is the layout that this flow builds. The function, outline, pins, constraints and targets
-are unchanged.
-
-The LEF abstract of release 1.0.1 is byte for byte that of release 1.0. The timing views differ in almost every
-table. The table gives the largest difference at each corner, found by ``scripts/lib_compare.py`` between the two
-releases' Liberty files (762 timing tables a corner, 758 to 760 of them different, cell area 12,155.820 against
-12,155.982 um2).
+The LEF abstract of release 1.1 is byte for byte that of release 1.0.1. The timing views differ in almost every
+table, because the clock insertion is shorter. The mean clock arrival at the registers, which the port budgets count
+from, moved as the table gives (``scripts/check_views.tcl`` on route-8 and route-11).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 18 18 18 18
+   :widths: 12 12 19 19 19 19
+
+   * - Clock
+     - Corner
+     - Release 1.0.1 (ps)
+     - Release 1.1 (ps)
+     - Change (ps)
+     - run
+   * - ``clk``
+     - SS
+     - 596.0
+     - 447.7
+     - -148.3
+     - route-8, route-11
+   * - ``clk``
+     - TT
+     - 440.3
+     - 333.8
+     - -106.5
+     - route-8, route-11
+   * - ``clk``
+     - FF
+     - 350.0
+     - 268.3
+     - -81.7
+     - route-8, route-11
+   * - ``pclk``
+     - SS
+     - 293.5
+     - 272.5
+     - -21.0
+     - route-8, route-11
+   * - ``pclk``
+     - TT
+     - 216.8
+     - 202.5
+     - -14.3
+     - route-8, route-11
+   * - ``pclk``
+     - FF
+     - 172.8
+     - 162.4
+     - -10.4
+     - route-8, route-11
+
+The top's clock tree must be balanced again to the release 1.1 views. A top still balanced to release 1.0.1 clocks
+its registers on the far side of each ``clk`` port about 148 ps later at SS (82 ps at FF) than the block now expects.
+It then captures the block's outputs late by that much, which comes off their hold, and launches into the block's
+inputs late, which comes off their setup.
+
+The next table gives the largest difference at each corner, found by ``scripts/lib_compare.py`` between the two
+releases' Liberty files. Of the 762 timing tables a corner, 761 differ at SS and all 762 at TT and FF. The pin
+capacitances differ on 192 pins, by at most 3.66 fF on ``clk``, and the cell area is 11,838.338 um2 against
+12,155.982 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 17 17 17 17
 
    * - Corner
      - Largest
      - ``clk`` setup and hold
-     - ``clk`` to output
-     - ``clk`` insertion
+     - ``clk`` insertion tables, min and max
      - ``pclk`` arcs
+     - run
    * - SS
-     - 37.4 ps (``apb_wdata[12]`` setup)
-     - 31.3 ps (``in_data[20]``)
-     - 29.4 ps (``out0_data[19]``)
-     - 2.5 ps
-     - 37.4 ps
+     - 248.0 ps (``out0_data[6]`` clock to output)
+     - 169.7 ps (``out1_ready`` setup)
+     - 211.7 and 165.8 ps
+     - 136.8 ps (``apb_rdata[16]``)
+     - route-8, route-11
    * - TT
-     - 26.2 ps (``apb_wdata[12]`` setup)
-     - 21.0 ps (``in_data[20]``)
-     - 19.4 ps (``out1_data[0]``)
-     - 2.0 ps
-     - 26.2 ps
+     - 169.5 ps (``out0_data[6]`` clock to output)
+     - 118.6 ps (``out0_ready`` setup)
+     - 138.6 and 113.0 ps
+     - 96.8 ps (``apb_slverr``)
+     - route-8, route-11
    * - FF
-     - 19.6 ps (``apb_wdata[12]`` setup)
-     - 15.9 ps (``scan_in[0]``)
-     - 14.8 ps (``out1_data[0]``)
-     - 0.7 ps
-     - 19.6 ps
+     - 125.1 ps (``out0_data[6]`` clock to output)
+     - 95.6 ps (``out0_ready`` setup)
+     - 98.6 and 88.7 ps
+     - 75.9 ps (``apb_slverr``)
+     - route-8, route-11
 
-A release 1.0 package must not be mixed with a release 1.0.1 layout. The GDS, netlist and SPEF of one release go with
-that release's views and SDC only. A top timed with release 1.0 views against a release 1.0.1 layout would misread
-port setup and hold by up to the figures above. The insertion delay moved by less than 3 ps, so a top's clock tree
-balanced to release 1.0 needs no change.
+A release 1.0.1 package must not be mixed with a release 1.1 layout. The GDS, netlist and SPEF of one release go
+with that release's views and SDC only. Release 1.0.1 differs from release 1.0 in its layout and its timing views,
+by up to 37.4 ps at SS, and its LEF is that of release 1.0.
 
 Package
 =======
@@ -111,36 +163,36 @@ north edge has no pins, and no pin lies beside the keep-out. Positions are along
      - M4
      - ``in_data[23:0]``, ``in_valid``, ``in_ready`` (26 pins)
      - y 39.036 to 78.972
-     - route-8
+     - route-11
    * - east
      - M4
      - ``out0_data[31:0]``, ``out0_valid``, ``out0_ready``, ``out1_data[31:0]``, ``out1_valid``, ``out1_ready``
        (68 pins, interleaved)
      - y 71.772 to 79.452
-     - route-8
+     - route-11
    * - south
      - M5
      - ``apb_*`` (81 pins)
      - x 0.732 to 124.860
-     - route-8
+     - route-11
    * - south
      - M5
      - ``clk`` at x 98.556, ``pclk`` at x 99.516
      -
-     - route-8
+     - route-11
    * - south
      - M5
      - ``rst_n`` at x 120.348, ``presetn`` at 121.596, ``test_mode`` at 122.076, ``scan_en`` at 2.652
      -
-     - route-8
+     - route-11
    * - south
      - M5
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - x 2.940 to 173.532
-     - route-8
+     - route-11
 
 The exact place of every pin is in the LEF. ``scripts/check_lef.py`` compares each of them with the routed DEF, and
-on route-8 found all 197 signal pins in both (26 west, 68 east, 103 south).
+on route-11 found all 197 signal pins in both (26 west, 68 east, 103 south).
 
 Keep-out
 ========
@@ -171,19 +223,19 @@ M1 and M2 rails on every row. Every SRAM macro has its own M5 and M7 straps.
    * - M9, vertical
      - VDD
      - x = 9.36 + 21.6 k, k = 0 to 8
-     - route-8
+     - route-11
    * - M9, vertical
      - VSS
      - x = 6.16 + 21.6 k, k = 0 to 8
-     - route-8
+     - route-11
    * - M8, horizontal
      - VDD
      - y = 9.36 + 10.8 k, k = 0 to 9
-     - route-8
+     - route-11
    * - M8, horizontal
      - VSS
      - y = 6.16 + 10.8 k, k = 0 to 10
-     - route-8
+     - route-11
 
 The top connects to the M9 straps, which it can feed anywhere along their length. The M8 straps also end in pin
 shapes 0.04 um wide at the east and west edges, which the LEF repeats, but M8 is obstructed over the block and the
@@ -207,17 +259,17 @@ through the hierarchy, so the package, the bumps and the top's grid share what i
      - Worst place
      - run
    * - VDD
-     - 10.2 mV
-     - 1.46%
-     - 0.54% (3.8 mV)
-     - ``spectrum.bank2.macro`` at (107.428, 44.160) um
-     - route-8, sign-off
+     - 5.25 mV
+     - 0.75%
+     - 1.25% (8.75 mV)
+     - ``delaybuf_66_clk`` at (80.892, 51.030) um
+     - route-11, sign-off
    * - VSS
-     - 11.0 mV
-     - 1.57%
-     - 0.43% (3.0 mV)
+     - 3.35 mV
+     - 0.48%
+     - 1.52% (10.65 mV)
      - ``spectrum.bank2.macro`` at (107.428, 44.160) um
-     - route-8, sign-off
+     - route-11, sign-off
 
 The macros draw only what their typical-only Liberty gives, so both drops are estimates.
 
@@ -241,38 +293,44 @@ budgets count from.
      - run
    * - ``clk``
      - SS
-     - 557.3 to 634.7
-     - 596.0
-     - route-8, check_views
+     - 389.4 to 488.2
+     - 447.7
+     - route-11, check_views
    * - ``clk``
      - TT
-     - 411.7 to 469.4
-     - 440.3
-     - route-8, check_views
+     - 288.4 to 360.5
+     - 333.8
+     - route-11, check_views
    * - ``clk``
      - FF
-     - 326.4 to 373.5
-     - 350.0
-     - route-8, check_views
+     - 230.6 to 286.2
+     - 268.3
+     - route-11, check_views
    * - ``pclk``
      - SS
-     - 264.0 to 319.0
-     - 293.5
-     - route-8, check_views
+     - 241.2 to 305.3
+     - 272.5
+     - route-11, check_views
    * - ``pclk``
      - TT
-     - 196.7 to 238.5
-     - 216.8
-     - route-8, check_views
+     - 179.8 to 227.9
+     - 202.5
+     - route-11, check_views
    * - ``pclk``
      - FF
-     - 157.8 to 192.6
-     - 172.8
-     - route-8, check_views
+     - 144.8 to 183.6
+     - 162.4
+     - route-11, check_views
+
+The start of each ``clk`` range is an SRAM clock pin. The seven SRAMs are clocked about 40 ps ahead of the
+registers on purpose, which gives their input pins hold margin with fewer hold buffers, so the ``clk`` range does not
+centre on the registers. The top must balance on the mean arrival at the registers, which the hand-off SDC's
+reference register marks, and not on the middle of the range.
 
 Sign-off times the block with a ``BUFx2_ASAP7_75t_R`` at the clock pins, which moves every arrival later. With that
-driver the means are 624 and 361 ps for ``clk`` and 302 and 176 ps for ``pclk`` at SS and FF, and the skew at SS is
-60 ps for ``clk`` and 44 ps for ``pclk`` (route-8, ``scripts/clock_report.tcl``, which does not measure TT).
+driver the means are 455 and 272 ps for ``clk`` and 281 and 166 ps for ``pclk`` at SS and FF. The skew at SS is 60 ps
+over the ``clk`` registers, 87 ps with the SRAM clock pins, whose arrivals are 403 to 430 ps, and 54 ps for ``pclk``
+(route-11, ``scripts/clock_report.tcl``, which does not measure TT).
 
 The top's tree must allow for this insertion. The port budgets assume that the top's registers on the other side of
 each port are clocked about one mean arrival after the edge at the block's clock pin, as the block's own registers
@@ -300,17 +358,17 @@ than 5 ps from the mean at any corner.
      - FF (ps)
      - run
    * - ``clk``
-     - ``lane2.product_im[22]$_SDFF_PP0_``
-     - -0.13
-     - +0.10
-     - -0.10
-     - route-8, check_views
+     - ``output0.word[8].value[31]$_DFF_P_``
+     - +0.05
+     - -0.09
+     - -0.09
+     - route-11, check_views
    * - ``pclk``
-     - ``apb.apb_rdata[27]$_SDFF_PN0_``
-     - +2.11
-     - +0.97
-     - +0.18
-     - route-8, check_views
+     - ``apb.published_config[22]$_SDFF_PP1_``
+     - +0.69
+     - -0.14
+     - -0.66
+     - route-11, check_views
 
 The figures are each reference's clock arrival less the mean of its clock. The registers are chosen for each build,
 so a new layout may name others.
@@ -402,10 +460,11 @@ describes. All APB ports have 2.5 ns outside the block in each direction.
 Scan
 ====
 
-There are eight chains, stitched after global placement. Chains 0 to 6 hold ``clk`` flops (1,089 to 1,093 each)
-and chain 7 the ``pclk`` flops (422). No chain mixes the clocks, and the two reset synchronizers stay off the
-chains (route-8, ``build/jerez_bis/scan_chains.txt``). A shift through every chain passed in the project's
-simulation of the route-8 netlist, with no mismatch over 9,699 bits (``scripts/scan_shift.sh``).
+There are eight chains, stitched after global placement and ordered again by clock leaf after the clock tree.
+Chains 0 to 6 hold ``clk`` flops (1,089 to 1,092 each) and chain 7 the ``pclk`` flops (422). No chain mixes the
+clocks, and the two reset synchronizers stay off the chains (route-11, ``build/jerez_bis/scan_chains.txt``). A
+shift through every chain passed in the project's simulation of the route-11 netlist, with no mismatch over 9,683
+bits (``scripts/scan_shift.sh``).
 
 .. list-table::
    :header-rows: 1
@@ -440,25 +499,26 @@ typical-only Liberty, so every figure that includes them is an estimate.
      - Total (estimate)
      - run
    * - full (``+test=workload``)
-     - 34.33 mW
-     - 36.34 mW
-     - 70.67 mW
-     - route-8, ``scripts/power.tcl``
+     - 33.99 mW
+     - 14.13 mW
+     - 48.12 mW
+     - route-11, ``scripts/power.tcl``
    * - partial (``+test=partial``)
-     - 20.39 mW
-     - 35.60 mW
-     - 55.99 mW
-     - route-8, ``scripts/power.tcl``
+     - 20.00 mW
+     - 9.61 mW
+     - 29.61 mW
+     - route-11, ``scripts/power.tcl``
    * - idle (``+test=idle``)
-     - 1.90 mW
-     - 30.50 mW
-     - 32.39 mW
-     - route-8, ``scripts/power.tcl``
+     - 1.58 mW
+     - 0.90 mW
+     - 2.48 mW
+     - route-11, ``scripts/power.tcl``
 
-Idle is 5.5% of full load in the cells, within its 15% limit, and partial load 59.4%, within its 60% limit.
-Sign-off's own figure for the workload run, macros included, is 61.65 mW (estimate), of which 48.15 mW is the macros
-and 0.98 mW leakage (route-8, sign-off). The SRAM clocks run in every cycle, so the macros draw nearly the same power
-at idle as at full load.
+Idle is 4.6% of full load in the cells, within its 15% limit, and partial load 58.8%, within its 60% limit.
+Sign-off's own figure for the workload run, macros included, is 34.37 mW (estimate), of which 21.21 mW is the macros
+and 0.98 mW leakage (route-11, sign-off). The SRAM clocks are gated, so each SRAM draws 0.13 mW at idle, against
+4.36 mW on average in release 1.0.1. Coefficient bank 0 is not accessed in the workload run, so its full-load figure
+is its idle figure.
 
 Timing views
 ============
@@ -485,32 +545,32 @@ figures are what the top's own 5% derate covers on those arcs.
      - Clock to output, ``clk`` and ``pclk``
      - run
    * - SS
-     - up to 42.7 ps
-     - up to 44.2 ps
-     - up to 41.8 and 28.0 ps
-     - route-8, check_views
+     - up to 35.5 ps
+     - up to 43.4 ps
+     - up to 32.5 and 26.1 ps
+     - route-11, check_views
    * - TT
-     - up to 30.6 ps
-     - up to 32.0 ps
-     - up to 29.9 and 20.1 ps
-     - route-8, check_views
+     - up to 24.0 ps
+     - up to 31.4 ps
+     - up to 23.6 and 18.7 ps
+     - route-11, check_views
    * - FF
-     - up to 23.7 ps
-     - up to 25.6 ps
-     - up to 23.1 and 15.7 ps
-     - route-8, check_views
+     - up to 19.2 ps
+     - up to 24.6 ps
+     - up to 18.5 and 14.5 ps
+     - route-11, check_views
 
 The check compares each view with STA on the routed database at its corner, with the derates set aside as the tool
 does. It covers the insertion of both clocks, the setup and hold of 11 inputs (``in_valid``, ``in_data[0]``,
 ``in_data[23]``, ``out0_ready``, ``out1_ready``, ``apb_sel``, ``apb_write``, ``apb_addr[2]``, ``apb_wdata[31]``,
 ``scan_in[0]``, ``scan_in[7]``) for rising and falling data, and the clock-to-output of 9 outputs at their load. A
-figure passes within 2 ps or 0.5%, whichever is larger. On route-8 all 66 figures passed at each corner, and the
-largest difference was 0.27 ps.
+figure passes within 2 ps or 0.5%, whichever is larger. On route-11 all 66 figures passed at each corner, and the
+largest difference was 0.30 ps.
 
 The views are of functional mode only. The LEF abstract is checked against the routed DEF by
 ``scripts/check_lef.py`` for the outline, every pin's name, direction, layer, shape and edge, the supply pins, the
-obstructions and the keep-out, which holds no cell, wire or via on M1 to M7 in the layout. On route-8 it passed
-with no failure, over 265,140 cells and 2,270,714 wire and via shapes.
+obstructions and the keep-out, which holds no cell, wire or via on M1 to M7 in the layout. On route-11 it passed
+with no failure, over 272,192 cells and 2,216,170 wire and via shapes.
 
 Not checked
 ===========
@@ -520,7 +580,11 @@ Not checked
 * The drop with the top's real supply feed. Sign-off holds every M9 pin shape at the ideal supply.
 * The macros' timing and power beyond their typical-only Liberty, which the block derates by 10% at every corner.
 * The GDS against the LEF. The LEF is compared with the DEF that the GDS is streamed from.
-* Route-8's worst hold path at FF is +6.2 ps (``handshake.commit_addr[5]`` to an address pin of
-  ``coef.bank1.macro``), its worst output hold +48.1 ps (``scan_out[1]``), and its worst setup path +23.9 ps at SS
-  from ``out1_ready`` to a word clock gate in ``output1``. Flat timing at the top reads hold inside a block 4 to 6 ps worse
+* Route-11's worst hold path at FF is +6.4 ps (``lane3.product[3][27]`` to ``lane3.product_im[28]``), its worst
+  output hold +45.2 ps (``apb.apb_rdata[12]`` to ``scan_out[7]``), and its worst setup path +14.6 ps at SS from
+  ``out1_ready`` to a word clock gate in ``output1``. Flat timing at the top reads hold inside a block 4 to 6 ps worse
   than the block alone, so the FF hold margin is about what it takes, not more.
+* The clock edges that an SRAM sees during a core reset, beyond the project's RTL simulation. A bank's gates can pass
+  up to two edges after ``rst_n`` falls, each of them either an access already issued or an edge with the port
+  disabled, while the input ring's gates stay open. ``scripts/reset_edges.sh`` counted at most two a bank over nine
+  resets in mid-block, on the first two ``clk`` edges of reset only. It simulates the RTL, not the netlist.
