@@ -5,55 +5,56 @@ overlap-save blocks of 12-bit I/Q samples, transforms each with a streaming 128-
 of the spectrum, and forms every output bin as a four-tap complex combination of a bin, its mirror image and the same
 pair in the other window. The two sub-band streams leave on 32-bit valid/ready ports, and an APB slave loads the
 offsets, enables, bin ranges and the coefficient banks. The block is one flat ASAP7 layout at 1.1 GHz (SS) with seven
-SRAM macros, about 44,700 cells at synthesis and 53,400 routed.
+SRAM macros, about 44,700 cells at synthesis and 49,100 routed.
 
-![Routed Jerez-BIS (route-10, the release 1.1 candidate)](runs/layout.png)
+![Routed Jerez-BIS (route-11, release 1.1)](runs/layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review of the plan is in
 doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 ## Status
 
-Release 1.0.1 (commit b25abcf, tag release-1.0.1) is the signed-off block. Its layout is route-8, `make signoff` in
-one pass on a fresh clone of commit ac5e8ba with an empty build folder (1 h 45 min): it ended `SIGNOFF PASS
-jerez_bis: 31 passed; not applicable: frozen, antenna, levels`, every project script passed, and `make handoff` built
-the package. The release commit adds only the integration notes for this layout and `scripts/lib_compare.py`, every
-stage stamp matched there, and `signoff run signoff/jerez_bis.toml --release` at b25abcf on route-8's build ended
-SIGNOFF PASS with the same 31 checks (runs/16). Route-8's views and LEF equal the committed ones byte for byte, as
-route-6's and route-7's did on two earlier machines, and its figures equal route-7's (runs/15). The figures below
-come from route-8 (RTL of f1741af). Commits after b25abcf are records and this README.
+Release 1.1 (commit 2ee5404, tag release-1.1) is the signed-off block. Its layout is route-11, `make signoff` in one
+pass on a fresh clone of commit d413573 with an empty build folder (1 h 50 min): it ended `SIGNOFF PASS jerez_bis:
+31 passed; not applicable: frozen, antenna, levels`, with `rebuilt` and `record` passing against route-10's committed
+views and record, every project script passed, and `make handoff` built the package. The release commit adds the
+integration notes for this layout to 48b4a1f, which added the reset edge probe to `make signoff`; every stage stamp
+matched there, and `signoff run signoff/jerez_bis.toml --release` at 2ee5404 on route-11's build ended SIGNOFF PASS
+with the same 31 checks (runs/18). The figures below come from route-11. Commits after 2ee5404 are records and this
+README.
 
-Release 1.0 (commit e369fef, route-4, runs/12) does not rebuild its own views from a clean checkout and is replaced
-by release 1.0.1. doc/integration.rst gives the top-level owner the differences between the two releases' views.
+Release 1.1 is a power and area recovery of release 1.0.1 with the same function, outline, pins, constraints and
+targets (runs/17, runs/18). Each SRAM port has a clock gate in its wrapper, the clock tree stage sizes its gates by
+load, removes the builder's excess padding and clocks the SRAMs 40 ps ahead of the registers, and each scan chain is
+ordered again by clock leaf after the tree. Against route-7 (release 1.0.1's figures) the clk tree at SS reaches
+490 ps instead of 651, 1,637 hold buffers replace 7,267, routed cells fell from 53,439 to 49,059, cell power at TT
+is 33.993 / 19.995 / 1.577 mW at full, partial and idle load (34.333 / 20.387 / 1.895), and the SRAMs draw 0.129 mW
+each at idle instead of up to 6.05. Cells and macros together draw 48.12, 29.61 and 2.48 mW, an estimate, against
+70.67, 55.99 and 32.39. The LEF is release 1.0.1's byte for byte. The views differ by up to 248 ps at SS, because
+the mean clk arrival at the registers moved from 596.0 to 447.7 ps at SS, so a top must be balanced again to the
+1.1 views. doc/integration.rst gives the changes.
 
-The commits after release 1.0.1 prepare release 1.1, a power and area recovery with the same function, outline,
-pins and targets (runs/17). Each SRAM port now has a clock gate in its wrapper, the clock tree stage removes the
-builder's excess padding, clocks the SRAMs 40 ps ahead of the registers and orders each scan chain again by clock
-leaf, and the floorplan places every pin from release 1.0.1's table. On route-10 (`make signoff` of 5bbdf8d) the
-clk tree at SS reaches 490 ps instead of 651, 1,637 hold buffers replace 7,267, cell power at TT is 33.993 / 19.995
-/ 1.577 mW at full, partial and idle load (partial 58.8%), the SRAMs draw 0.129 mW each at idle instead of up to
-6.05 (cells and macros together 48.12, 29.61 and 2.48 mW, an estimate, against 70.67, 55.99 and 32.39), and the LEF
-is release 1.0.1's. Its views and record are committed, and `signoff run --record` on its build
-ended SIGNOFF PASS. HEAD is therefore not yet a release: its fresh one-pass build, the release run, the integration
-notes for 1.1 and the tag are open. doc/integration.rst still describes release 1.0.1, while `views/` and a package
-built from HEAD are route-10's, whose clk insertion is about 150 ps shorter at SS.
+Release 1.0.1 (commit b25abcf, route-8, runs/16) and release 1.0 (commit e369fef, route-4, runs/12) are replaced.
+Release 1.0 does not rebuild its own views from a clean checkout.
 
 Closed:
 - Function: the bench passes all its runs against the reference model, and the workload and partial runs fail when
   the block period exceeds 128 cycles (seen on a planted one-cycle stall, also a sign-off fault entry). Coverage
-  (100% of lines, 99.7% of branches), gate-level simulation of the synthesized and final netlists, equivalence, rtl
+  (100% of lines, 99.2% of branches), gate-level simulation of the synthesized and final netlists, equivalence, rtl
   and mutants (28 of 30 overall, 18 of 20 in control logic) pass in sign-off.
-- Setup and hold in both modes at SS, TT and FF on extracted parasitics with 5% OCV: setup +23.9 ps, hold +6.2 ps at
-  FF (route-8), which keeps the 5 ps that the top's flat timing takes from a block. The port hold miss of route-3 came from
-  the flow reading its constraints before its parasitics, so that the port budgets counted from another register
-  than sign-off's (17 ps at FF); the routed stages now read parasitics first.
-- Partial-load power: 59.4% of full load at TT (limit 60%), with the clock tree's delay and trim stages as BUFx4.
-  Idle 5.5% (limit 15%).
-- Slew, capacitance and fanout; clock slew; port skew (22.3 ps on clk, 15.4 ps on pclk at SS, route-8); static drop (1.46% VDD,
-  1.57% VSS against 2%); routing, DRC, LVS (ASAP7 stock-block rules), grid, macros, placement, crossings,
-  constraints, exceptions and the frozen outline (21,956 um2, goal 21,500 to 22,100).
-- The project's own checks on route-8 (and route-7 and route-4): scan shift through all eight chains (9,699 bits, no mismatch), the four-state
-  reset simulation, the clock report, SLVT share, gated flops, both power ratios and the floorplan check.
+- Setup and hold in both modes at SS, TT and FF on extracted parasitics with 5% OCV: setup +14.6 ps, hold +6.4 ps at
+  FF (route-11), which keeps the 5 ps that the top's flat timing takes from a block. The worst setup path, from
+  `out1_ready` to a word clock gate in `output1`, was read on route-10 (runs/18): timing repair after the tree works
+  to a 10 ps margin and left it at +14.6 ps.
+- Partial-load power: 58.8% of full load at TT (limit 60%, release aim 59.0%). Idle 4.6% (limit 15%).
+- Slew, capacitance and fanout; clock slew; port skew (34.2 ps on clk, 27.5 ps on pclk at SS, route-11, where
+  `output1.out_valid` sits on a small control branch balanced to the latest leaves); static drop (0.75% VDD, 0.48%
+  VSS against 2%); routing, DRC, LVS (ASAP7 stock-block rules), grid, macros, placement, crossings, constraints,
+  exceptions and the frozen outline (21,956 um2, goal 21,500 to 22,100).
+- The project's own checks on route-11 (and route-10, route-8, route-7 and route-4): scan shift through all eight
+  chains (9,683 bits, no mismatch), the four-state reset simulation, the SRAM clock edges during a core reset (at
+  most two a bank, `scripts/reset_edges.sh`, on the RTL), the clock report, SLVT share, gated flops, both power
+  ratios and the floorplan check.
 - The hand-off package (`make handoff`): the LEF leaves the keep-out open and matches the routed DEF, each corner's
   Liberty matches STA on the routed database, and the SDC's reference registers are taken from the routed block
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11).
@@ -63,45 +64,49 @@ Closed:
 
 Open:
 - Detailed routing took 2 h 12 min on twelve threads (22.6 CPU hours) for route-4, 1 h 39 min (17.8 CPU hours,
-  12,832 first-iteration markers) for route-6 and 38 min (6.7 CPU hours, the same 12,832 markers) for route-7 on a
-  faster machine, where `signoff help closing` gives about 50 minutes on eight cores
+  12,832 first-iteration markers) for route-6, 38 min (6.7 CPU hours, the same 12,832 markers) for route-7 and
+  51 min (13,400 markers) for route-11, where `signoff help closing` gives about 50 minutes on eight cores
   for a flat design of this size. Route-4's 13,218 first-iteration markers lie in the densest rows of standard
   cells (the FFT and the lane channel), 53% on M2 and mostly its end-of-line keep-out,
   not at the macro edges or on the M5 straps (runs/11). Two trials judged on the first iteration did not cure it
   (runs/13): a site of padding beside every cell (13,644 markers) and the platform's flat global-route adjustment
   of 0.25 (17,484 markers, more wire on M2 and M3); a deeper cut of M2 and M3 capacity (g2, runs/14) took 2.5% off
   the first iteration and lowered hold at global route, and was not taken.
-- Release 1.1: a fresh `make signoff` of HEAD must pass `rebuilt` and `record` against route-10's views and
-  record, then the `--release` run, the integration notes for 1.1 (new insertion per corner, Liberty differences up
-  to 248 ps at SS against 1.0.1, the top's tree to be balanced again) and the tag. Route-10's setup margin is +14.6 ps
-  and its port skew 34.2 ps (route-8: +23.9 and 22.3), and their paths have not been read.
-- In release 1.0.1 the clock tree is 42 ps longer on average than route-3's at SS (mean 623 ps) and needed 6,205
-  hold buffers after the tree; the partial-load margin is 0.6 points.
-
+- Coefficient bank 0 is not accessed in the bench's workload run, so its full-load power is its idle figure and the
+  SRAM idle aim (a tenth of full load) can't be judged for it.
+- The clk skew of 60 ps at SS is over the registers. With the SRAM clock pins, clocked 40 ps ahead on purpose, the
+  spread is 87 ps, and the views' insertion range starts at an SRAM pin, so a top must balance on the mean register
+  arrival that the hand-off SDC's reference register marks (doc/integration.rst).
+- The tree stage (`flow/cts.tcl`) repeats one nearest-sink search in two places and another that `flow/scan.tcl`
+  also has. Merging them changes a stage input, so it waits for the next build.
+- The reset edge probe simulates the RTL only, not the routed netlist.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Block rate, workload and partial | 128 cycles a block | 128 and 128 on RTL, synthesized and final netlists | signoff bench and gatesim, `+test=workload`, `+test=partial` |
-| Setup at SS, func and shift, 0.909 ns, 5% OCV | slack >= 0 | +23.9 ps (func, `out1_ready` to a word clock gate in `output1`); shift +645 ps | route-8, signoff |
-| Hold at SS, TT and FF, both modes | slack >= 0; 5 ps at FF for the top | +6.2 ps at FF, +11.8 at TT, +14.2 at SS | route-8, signoff |
-| Port skew at port registers, clk | 5% of the period (45 ps) | 22.3 ps at SS | route-8, signoff |
-| Clock insertion and skew, clk at SS | no limit (OCV and hold repair grow with both) | 591 to 651 ps, skew 60 ps (route-3: 557 to 606, 50) | route-8, `scripts/clock_report.tcl` |
-| Cells | about 50,000 | 44,736 at synthesis, 53,439 routed | route-8, signoff and `scripts/cell_stats.tcl` |
-| Outline | 21,500 to 22,100 um2 | 21,956 um2, core 181.764 x 113.670 um | route-8, signoff goals |
-| Utilization | 52% at the start | 52% at the floorplan, 55.0% placed | route-8, `scripts/check_floorplan.tcl` and the global route log |
-| SLVT share | at most 32% | 0.8% (418 of 53,439 cells) | route-8, `scripts/cell_stats.tcl` |
-| Flops behind clock gates | at least 90% | 98.5% (7,942 of 8,059) | route-8, `scripts/cell_stats.tcl` |
-| Idle power / full load (TT) | at most 15% | 5.5% (1.895 of 34.333 mW) | route-8, `scripts/power.tcl` |
-| Partial load / full load (TT) | at most 60% | 59.4% (20.387 of 34.333 mW) | route-8, `scripts/power.tcl` |
-| Static IR drop | 2% per rail | 1.46% VDD (10.2 mV), 1.57% VSS (11.0 mV) | route-8, signoff |
-| Slew, capacitance, fanout | Liberty and 0.32 ns | met (worst slew 0.294 ns) | route-8, signoff |
-| DRC, LVS | no error beyond a stock block's | pass, pass | route-8, signoff |
-| Router markers, antennas | none | 0, no antenna rules in the kit | route-8, signoff |
+| Setup at SS, func and shift, 0.909 ns, 5% OCV | slack >= 0 | +14.6 ps (func, `out1_ready` to a word clock gate in `output1`); shift +609.6 ps | route-11, release run |
+| Hold at SS, TT and FF, both modes | slack >= 0; 5 ps at FF for the top | +6.4 ps at FF, +16.1 at TT, +25.1 at SS | route-11, release run |
+| Port skew at port registers, clk | 5% of the period (45 ps) | 34.2 ps at SS | route-11, release run |
+| Clock insertion and skew, clk at SS | at most 500 ps and 60 ps (release 1.1 aim) | 429 to 490 ps over the registers, skew 60 ps; SRAM pins 403 to 429 ps (route-7: 591 to 651, 60) | route-11, `scripts/clock_report.tcl` |
+| Hold buffers | at most 2,000 after the tree (release 1.1 aim) | 1,500 after the tree, 1,637 in all (route-7: 6,205, 7,267) | route-11, stage logs |
+| Cells | about 50,000 | 44,746 at synthesis, 49,059 routed | route-11, release run and `scripts/cell_stats.tcl` |
+| Outline | 21,500 to 22,100 um2 | 21,956 um2, core 181.764 x 113.670 um | route-11, release run goals |
+| Utilization | 52% at the start | 52% at the floorplan, 55.1% placed | route-11, `scripts/check_floorplan.tcl` and the floorplan log |
+| SLVT share | at most 32% | 0.9% (429 of 49,059 cells) | route-11, `scripts/cell_stats.tcl` |
+| Flops behind clock gates | at least 90% | 98.5% (7,942 of 8,059) | route-11, `scripts/cell_stats.tcl` |
+| Idle power / full load (TT) | at most 15% | 4.6% (1.577 of 33.993 mW) | route-11, `scripts/power.tcl` |
+| Partial load / full load (TT) | at most 60% | 58.8% (19.995 of 33.993 mW) | route-11, `scripts/power.tcl` |
+| SRAM power at idle (estimate) | a tenth of full load (release 1.1 aim) | 0.129 mW each, against 1.62 at full load for the banks in use | route-11, `scripts/power.tcl` |
+| Static IR drop | 2% per rail | 0.75% VDD (5.25 mV), 0.48% VSS (3.35 mV) | route-11, release run |
+| Slew, capacitance, fanout | Liberty and 0.32 ns | met (worst slew 0.285 ns) | route-11, release run |
+| DRC, LVS | no error beyond a stock block's | pass, pass | route-11, release run |
+| Router markers, antennas | none | 0, no antenna rules in the kit | route-11, release run |
 
 Power figures are standard-cell power at TT with bench activity; the macros have typical-only Liberty, so every figure
-that includes them is an estimate. Signoff's total at TT is 61.7 mW, macros included (route-8).
+that includes them is an estimate. Cells and macros together draw 48.12, 29.61 and 2.48 mW at full, partial and idle
+load (route-11, `scripts/power.tcl`). Signoff's total at TT is 34.4 mW, macros included (route-11, release run).
 
 ## Hand-off package
 
@@ -109,8 +114,9 @@ that includes them is an estimate. Signoff's total at TT is 61.7 mW, macros incl
 SS, TT and FF (each written in a session of its own, from constraints without a driving cell on the clocks), the gate
 netlist, the SPEF, self-contained SDC for `func` and `shift`, a power and drop summary read from the sign-off report
 and the power script, and doc/integration.rst. The SDC's reference registers for the port budgets are taken from the routed block by
-`flow/handoff_sdc.tcl`. The views in `views/` are route-10's, written by `flow/views.tcl` (release 1.0.1 holds route-8's, which route-6 and
-route-7 also wrote, and release 1.0 route-4's).
+`flow/handoff_sdc.tcl`. The views in `views/` are release 1.1's, written by `flow/views.tcl` on route-10 and again,
+byte for byte, on route-11 (release 1.0.1 holds route-8's, which route-6 and route-7 also wrote, and release 1.0
+route-4's).
 
 ## Building
 
@@ -135,7 +141,8 @@ The project's own scripts cover what `signoff` does not measure: `scripts/cell_s
 gated-flop share), `scripts/power.tcl` (full, partial and idle power at TT from bench activity, by unit and by clock network),
 `scripts/clock_report.tcl` (insertion delay and skew), `scripts/region_util.tcl` (utilization by region),
 `scripts/check_floorplan.tcl` (floorplan and scan targets, in CI), `scripts/scan_shift.sh` (shift through every chain)
-`scripts/reset_xcheck.sh` (four-state reset simulation in Icarus), `scripts/check_lef.py` (the LEF abstract against
+`scripts/reset_xcheck.sh` (four-state reset simulation in Icarus), `scripts/reset_edges.sh` (clock edges
+at the SRAM pins during a core reset, in Icarus), `scripts/check_lef.py` (the LEF abstract against
 the routed DEF), `scripts/check_views.tcl` (each corner's Liberty against STA on the routed database) and
 `scripts/route_markers.tcl` with `scripts/route_markers.py` (the first detailed-routing iteration's markers by layer,
 rule and place), `scripts/db_compare.tcl` (two databases' cells and nets compared in sorted order, or with `ORDER=1`
