@@ -265,5 +265,6 @@ Not run
 -------
 
 A fresh build of 2ee5404 itself (route-11 is a build of d413573 whose stamps match 2ee5404). The views against a
-top's flat timing. The reset edge probe on the routed netlist (it simulates the RTL). CI at 2ee5404 is recorded in
-the README once run.
+top's flat timing. The reset edge probe on the routed netlist (it simulates the RTL).
+
+CI (``.ci/run``) at 2ee5404, on a fresh clone with an empty build folder and an empty HOME, passed in 410 s.
