@@ -218,6 +218,17 @@ proc canonical_order {block before} {
     puts "canonical_order: [llength $new_insts] new instances and [llength $new_nets] new nets given slots in name order"
 }
 
+# Whether every slot from 1 below id is in the array named by taken_name
+proc taken_below {taken_name id} {
+    upvar $taken_name taken
+    for {set i 1} {$i < $id} {incr i} {
+        if {![info exists taken($i)]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Fills a table's free slots with placeholders until the slots below a page start are all taken and the
 # next page is handed out in ascending order, then destroys the placeholders in descending slot order.
 proc canonical_free_slots {kind objects create destroy} {
@@ -236,14 +247,7 @@ proc canonical_free_slots {kind objects create destroy} {
         set taken($id) 1
         lappend placeholders [list $id $object]
         if {$page_start == 0 && $id % $page == 0 && $id > $top} {
-            set full 1
-            for {set i 1} {$i < $id} {incr i} {
-                if {![info exists taken($i)]} {
-                    set full 0
-                    break
-                }
-            }
-            if {$full} {
+            if {[taken_below taken $id]} {
                 set page_start $id
             }
         } elseif {$page_start != 0} {
@@ -289,18 +293,9 @@ proc canonical_pin_placeholders {block master} {
         foreach id $ids {
             if {$page_start == 0} {
                 set taken($id) 1
-                if {$id % $page == 0 && $id > $top} {
-                    set full 1
-                    for {set i 1} {$i < $id} {incr i} {
-                        if {![info exists taken($i)]} {
-                            set full 0
-                            break
-                        }
-                    }
-                    if {$full} {
-                        set page_start $id
-                        set last $id
-                    }
+                if {$id % $page == 0 && $id > $top && [taken_below taken $id]} {
+                    set page_start $id
+                    set last $id
                 }
             } else {
                 # The new pages follow in ascending order.

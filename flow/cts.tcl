@@ -506,33 +506,19 @@ dict for {chain entry} $chains {
     }
     lassign [[lindex $order end] getLocation] px py
     while {[dict size $groups] > 0} {
-        set best ""
-        set best_distance -1
+        set leaves {}
+        set places {}
         dict for {leaf members} $groups {
             foreach unit $members {
-                lassign [[lindex $unit 0] getLocation] x y
-                set distance [expr {abs($x - $px) + abs($y - $py)}]
-                if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $leaf
-                    set best_distance $distance
-                }
+                lappend leaves $leaf
+                lappend places [[lindex $unit 0] getLocation]
             }
         }
+        set best [lindex $leaves [nearest $places $px $py]]
         set left [dict get $groups $best]
         dict unset groups $best
         while {[llength $left] > 0} {
-            set pick 0
-            set pick_distance -1
-            set i 0
-            foreach unit $left {
-                lassign [[lindex $unit 0] getLocation] x y
-                set distance [expr {abs($x - $px) + abs($y - $py)}]
-                if {$pick_distance < 0 || $distance < $pick_distance} {
-                    set pick $i
-                    set pick_distance $distance
-                }
-                incr i
-            }
+            set pick [nearest [lmap unit $left {[lindex $unit 0] getLocation}] $px $py]
             set unit [lindex $left $pick]
             set left [lreplace $left $pick $pick]
             set order [concat $order $unit]

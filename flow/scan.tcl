@@ -81,17 +81,7 @@ foreach clock {clk pclk} {
         set py [$box yMin]
         set order {}
         while {[llength $left] > 0} {
-            set best 0
-            set best_distance -1
-            set i 0
-            foreach entry $left {
-                set distance [expr {abs([lindex $entry 3] - $px) + abs([lindex $entry 4] - $py)}]
-                if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $i
-                    set best_distance $distance
-                }
-                incr i
-            }
+            set best [nearest [lmap entry $left {lrange $entry 3 4}] $px $py]
             set entry [lindex $left $best]
             set left [lreplace $left $best $best]
             set inst [lindex $entry 2]

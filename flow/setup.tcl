@@ -219,3 +219,20 @@ proc source_flop {net} {
     }
     return ""
 }
+
+# Index of the first of the {x y} points nearest to (x, y), by Manhattan distance
+proc nearest {points x y} {
+    set best 0
+    set best_distance -1
+    set i 0
+    foreach point $points {
+        lassign $point px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+        }
+        incr i
+    }
+    return $best
+}
