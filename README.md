@@ -20,8 +20,10 @@ pass on a fresh clone of commit d413573 with an empty build folder (1 h 50 min):
 views and record, every project script passed, and `make handoff` built the package. The release commit adds the
 integration notes for this layout to 48b4a1f, which added the reset edge probe to `make signoff`; every stage stamp
 matched there, and `signoff run signoff/jerez_bis.toml --release` at 2ee5404 on route-11's build ended SIGNOFF PASS
-with the same 31 checks (runs/18). The figures below come from route-11. Commits after 2ee5404 are records and this
-README.
+with the same 31 checks (runs/18). The figures below come from route-11. After 2ee5404, commit 592efff merged the
+flow's repeated nearest-point searches into one procedure. Route-12, `make signoff` in one pass on a fresh clone of
+592efff, ended SIGNOFF PASS with the same 31 checks, its views byte for byte release 1.1's and every figure equal
+(runs/19). The other commits after 2ee5404 are records and this README.
 
 Release 1.1 is a power and area recovery of release 1.0.1 with the same function, outline, pins, constraints and
 targets (runs/17, runs/18). Each SRAM port has a clock gate in its wrapper, the clock tree stage sizes its gates by
@@ -74,12 +76,11 @@ Open:
   of 0.25 (17,484 markers, more wire on M2 and M3); a deeper cut of M2 and M3 capacity (g2, runs/14) took 2.5% off
   the first iteration and lowered hold at global route, and was not taken.
 - Coefficient bank 0 is not accessed in the bench's workload run, so its full-load power is its idle figure and the
-  SRAM idle aim (a tenth of full load) can't be judged for it.
+  SRAM idle aim (a tenth of full load) can't be measured for it. Its wrapper and clock gate are those of bank 1,
+  which draws 0.129 mW at idle against 1.621 at full load (8%), but bank 0 itself was not measured in use.
 - The clk skew of 60 ps at SS is over the registers. With the SRAM clock pins, clocked 40 ps ahead on purpose, the
   spread is 87 ps, and the views' insertion range starts at an SRAM pin, so a top must balance on the mean register
   arrival that the hand-off SDC's reference register marks (doc/integration.rst).
-- The tree stage (`flow/cts.tcl`) repeats one nearest-sink search in two places and another that `flow/scan.tcl`
-  also has. Merging them changes a stage input, so it waits for the next build.
 - The reset edge probe simulates the RTL only, not the routed netlist.
 
 ## Targets and results
