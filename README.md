@@ -62,8 +62,8 @@ Closed:
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11).
 - CI (`.ci/run`) runs coverage and the database-order check, and passed in 846 s at commit bcaa798, 801 s at c6c2ddf,
   912 s at fe2f060, 813 s at f62e7f2, 981 s at 3f986d2, 513 s at 1805b31 (on the newly laid machine) 462 s at
-  b25abcf (release 1.0.1), 400 s at ea7b5cf (the release 1.1 candidate, with the new RTL and flow) and 410 s at
-  2ee5404 (release 1.1).
+  b25abcf (release 1.0.1), 400 s at ea7b5cf (the release 1.1 candidate, with the new RTL and flow), 410 s at
+  2ee5404 (release 1.1) and 443 s at 33e4fb5 (after the merged nearest-point search).
 
 Open:
 - Detailed routing took 2 h 12 min on twelve threads (22.6 CPU hours) for route-4, 1 h 39 min (17.8 CPU hours,
