@@ -12,7 +12,7 @@ SETUP := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
 .PHONY: all synth floorplan pdn place repair detail cts grt route eco final gds views signoff early floorplan-check ci stats \
-	power clean FORCE
+	power picture clean FORCE
 
 all: gds views
 
@@ -36,7 +36,7 @@ views: $(BUILD)/views/jerez_bis_SS.lib $(BUILD)/views/jerez_bis_TT.lib $(BUILD)/
 INPUTS_synth = flow/synth.tcl flow/settings.tcl $(RTL)
 INPUTS_floorplan = flow/floorplan.tcl $(SETUP) $(BUILD)/1_synth.v
 INPUTS_pdn = flow/pdn.tcl $(SETUP) $(BUILD)/2_floorplan.odb
-INPUTS_place = flow/place.tcl flow/scan.tcl flow/canonical_order.tcl scripts/region_util.tcl $(SETUP) constraints/shift.sdc $(BUILD)/3_pdn.odb
+INPUTS_place = flow/place.tcl flow/spares.tcl flow/scan.tcl flow/canonical_order.tcl scripts/region_util.tcl $(SETUP) constraints/shift.sdc $(BUILD)/3_pdn.odb
 INPUTS_repair = flow/repair.tcl flow/canonical_order.tcl $(SETUP) $(BUILD)/4_place.odb
 INPUTS_detail = flow/detail_place.tcl scripts/region_util.tcl scripts/picture.tcl $(SETUP) $(BUILD)/5_repair.odb
 INPUTS_cts = flow/cts.tcl flow/canonical_order.tcl $(SETUP) $(BUILD)/6_detail.odb
@@ -130,6 +130,11 @@ stats: $(BUILD)/1_synth.v
 
 power: $(BUILD)/1_synth.v
 	$(OPENROAD) scripts/power.tcl
+
+# Routed picture with the spare islands highlighted, which needs the GUI loaded
+picture: $(FINAL)
+	QT_QPA_PLATFORM=offscreen DB=$(FINAL) PICTURE=$(BUILD)/reports/layout.png \
+		openroad -gui -no_init -exit scripts/picture.tcl
 
 # Sign-off runs the command and then our own checks on the final database. Every check runs even when one
 # before it fails; the target fails at the end if any of them did, and names them.

@@ -132,7 +132,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
             if {[$iterm isInputSignal] && [string match *DF* $master]} {
                 break
             }
-            if {![$iterm isOutputSignal] || [dict exists $chosen [$inst getName]]} {
+            if {![$iterm isOutputSignal] || [dict exists $chosen [$inst getName]] || [$inst isDoNotTouch]} {
                 continue
             }
             if {[slower_master $master] eq "" || [get_property $pin slack_max] < $setup_reserve} {

@@ -42,10 +42,17 @@ if {[llength $unconstrained] > 0} {
 # Timing-driven pass at the slow corner
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Spare cells
+# They are made once the logic has its places, so that the placer does not pull them towards their tie nets,
+# and are fixed where the legalizer puts them.
+source flow/spares.tcl
+make_spares $block
+
 # Legal positions
 # The global placer leaves some cells overlapping the keep-out edge and the macro halos, so the placed
 # database is legalized here and checked as such.
 detailed_placement
+fix_spares $block
 check_placement
 
 estimate_parasitics -placement

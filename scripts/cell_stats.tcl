@@ -64,6 +64,10 @@ foreach inst [$block getInsts] {
     }
     set unit "(top level)"
     regexp {^([^.]+)\.} [$inst getName] -> unit
+    set spare [string match spare_* [$inst getName]]
+    if {$spare} {
+        set unit "(spares)"
+    }
     if {![info exists cells($unit)]} {
         set cells($unit) 0
         set area($unit) 0.0
@@ -76,7 +80,8 @@ foreach inst [$block getInsts] {
     if {[string match *_SL $name]} {
         incr slvt
     }
-    if {[regexp {^(DFF|SDF)} $name]} {
+    # Spare flops are on no clock until an ECO takes one, so the gated share counts functional flops only.
+    if {[regexp {^(DFF|SDF)} $name] && !$spare} {
         incr flops
         incr unit_flops($unit)
         if {[gated [$inst findITerm CLK]]} {

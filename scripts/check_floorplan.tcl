@@ -262,9 +262,45 @@ set enabled [dict create]
 foreach iterm $enable_sinks {
     dict set enabled "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
 }
+# Spare flops
+# Full scan covers the functional flops. A spare flop (name spare_*) is a plain flop with D and CLK on a tie cell
+# and QN read by nothing, so it sits on no chain and is counted apart.
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc unread {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    return [expr {[llength [$net getBTerms]] == 0 &&
+        [llength [lsearch -all -inline -not [lmap other [$net getITerms] {$other isInputSignal}] 0]] == 0}]
+}
+
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] && [regexp {^(DFF|SDF)} $master]} {
+        if {![string match DFFHQN* $master]} {
+            fail "spare flop [$inst getName] is a $master, not a plain flop"
+        } elseif {![tied [$inst findITerm D]] || ![tied [$inst findITerm CLK]]} {
+            fail "spare flop [$inst getName] has D or CLK off a tie cell"
+        } elseif {![unread [$inst findITerm QN]]} {
+            fail "spare flop [$inst getName] drives a load"
+        }
+        incr spare_flops
+        continue
+    }
     if {[string match SDFH* $master]} {
         lappend scan_flops $inst
         if {![dict exists $enabled "[$inst getName]/SE"]} {
@@ -336,6 +372,7 @@ if {$stitched == 0} {
         fail "[expr {[llength $scan_flops] - $on_chain}] scan flops are on no chain"
     }
 }
+puts "Scan: $spare_flops spare flops, tied and on no chain"
 
 if {$failures > 0} {
     puts "FLOORPLAN CHECK FAIL: $failures findings in $check_db"

@@ -1,5 +1,6 @@
 # Placement picture without the power grid
-# Sourced by a stage, or run alone on a database: openroad -exit scripts/picture.tcl (env DB).
+# Sourced by a stage, or run alone on a database (env DB, PICTURE): openroad -exit scripts/picture.tcl. Run with
+# -gui, the spare cells are highlighted, because selection works only with the GUI loaded.
 
 if {[ord::get_db_block] eq "NULL"} {
     source flow/settings.tcl
@@ -10,16 +11,28 @@ if {[ord::get_db_block] eq "NULL"} {
     read_db $picture_db
 }
 file mkdir $build_dir/reports
+set picture $build_dir/reports/placement.png
+if {[info exists ::env(PICTURE)]} {
+    set picture $::env(PICTURE)
+}
 
 # The image is drawn without a display. Qt aborts the session unless it is told so before the first image.
 set ::env(QT_QPA_PLATFORM) offscreen
 
+# Spare islands
+if {[gui::enabled]} {
+    select -type Inst -name spare_* -highlight 0
+    gui::fit
+}
+
 # About 700 pixels across the die, with supply nets and cell names hidden
 set die [[ord::get_db_block] getDieArea]
-set width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set width [expr {double([$die dx]) / $dbu}]
 save_image -resolution [expr {$width / 700.0}] \
+    -area [list 0 0 $width [expr {double([$die dy]) / $dbu}]] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} \
-    [file normalize $build_dir/reports/placement.png]
-puts "Picture: $build_dir/reports/placement.png"
+    [file normalize $picture]
+puts "Picture: $picture"

@@ -36,6 +36,8 @@ def fail(message):
 
 
 def unit_of(name, cell):
+    if name.startswith("spare_"):
+        return "spare cells"
     if cell.startswith(("TIEHI", "TIELO")):
         return "tie cells"
     for group, pattern in NAMED_GROUPS:
@@ -98,6 +100,7 @@ def run_power(work_dir, run, instances):
     if not isinstance(report, list) or not report:
         fail(f"{path} holds no instance records")
     power = {}
+    spare_leakage = 0.0
     for record in report:
         name = record.get("name") if isinstance(record, dict) else None
         if not isinstance(name, str):
@@ -105,6 +108,8 @@ def run_power(work_dir, run, instances):
         total = figure(record, "total", path)
         for key in ("internal", "switching", "leakage"):
             figure(record, key, path)
+        if name.startswith("spare_"):
+            spare_leakage += figure(record, "leakage", path) * 1e3
         if name in power:
             fail(f"{path}: {name} reported twice")
         if name not in instances:
@@ -127,7 +132,7 @@ def run_power(work_dir, run, instances):
     for label, found, expected in (("cell", cell_sum, cells), ("macro", macro_sum, macros)):
         if abs(found - expected) > TOLERANCE * max(expected, cells):
             fail(f"run {run}: {label} instances add up to {found:.3f} mW, the design report gives {expected:.3f} mW")
-    return power, cells
+    return power, cells, spare_leakage
 
 
 def table(title, groups, runs, totals, order):
@@ -167,9 +172,9 @@ def main():
     work_dir, runs = sys.argv[1], sys.argv[2:]
     instances = read_instances(os.path.join(work_dir, "instances.txt"))
 
-    by_unit, by_clock, macros, totals = {}, {}, {}, {}
+    by_unit, by_clock, macros, totals, spare_leakage = {}, {}, {}, {}, {}
     for run in runs:
-        power, totals[run] = run_power(work_dir, run, instances)
+        power, totals[run], spare_leakage[run] = run_power(work_dir, run, instances)
         by_unit[run], by_clock[run], macros[run] = {}, {}, {}
         for name, value in power.items():
             cell, kind, clock_place = instances[name]
@@ -184,6 +189,7 @@ def main():
     units = sorted(by_unit[full], key=lambda unit: -by_unit[full][unit])
     places = [place for place in CLOCK_PLACES if any(place in by_clock[run] for run in runs)]
     lines = table("Standard-cell power by unit (mW, share of cell power)", by_unit, runs, totals, units)
+    lines.append("spare cells' leakage (mW): " + ", ".join(f"{run} {spare_leakage[run]:.4f}" for run in runs))
     lines.append("")
     lines += table("Standard-cell power by clock network (mW, share of cell power)", by_clock, runs, totals, places)
     lines.append("")
