@@ -117,7 +117,7 @@ proc make_spares {block} {
         set cells [list [list ${prefix}_tielo $spare_tie]]
         foreach {kind master number} $spare_mix {
             for {set i 0} {$i < $number} {incr i} {
-                lappend cells [list ${prefix}_$kind$i $master]
+                lappend cells [list ${prefix}_${kind}_$i $master]
             }
         }
 

@@ -35,11 +35,11 @@ expect() {
 }
 
 # Spare flop with a floating D
-edit spare_floating '[[$block findInst spare_r3c6_dff0] findITerm D] disconnect'
+edit spare_floating '[[$block findInst spare_r3c6_dff_0] findITerm D] disconnect'
 
 # Spare flop read by a functional cell
 edit spare_read '
-set inst [$block findInst spare_r3c6_dff0]
+set inst [$block findInst spare_r3c6_dff_0]
 set net [odb::dbNet_create $block spare_test_read]
 [$inst findITerm QN] connect $net
 foreach other [$block getInsts] {
