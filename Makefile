@@ -146,7 +146,8 @@ OWN_CHECKS = \
 	"scripts/reset_xcheck.sh" \
 	"scripts/reset_edges.sh" \
 	"STATS_INPUT=$(FINAL) $(OPENROAD) scripts/cell_stats.tcl" \
-	"POWER_INPUT=$(FINAL) $(OPENROAD) scripts/power.tcl"
+	"POWER_INPUT=$(FINAL) $(OPENROAD) scripts/power.tcl" \
+	"SPARE_INPUT=$(FINAL) $(OPENROAD) scripts/spare_report.tcl"
 signoff: all
 	@failed=""; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \

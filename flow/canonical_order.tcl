@@ -124,6 +124,23 @@ proc canonical_order {block before} {
     }
 
     # Destroy, then list the free slots in ascending order
+    # The database refuses to destroy or disconnect dont_touch objects (spare cells and their tie nets), so the
+    # flag is lifted here and set again once everything is connected.
+    set held_nets {}
+    foreach entry $new_insts {
+        set inst [$block findInst [lindex $entry 1]]
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                lappend held_nets [$net getName]
+            }
+        }
+    }
+    foreach entry $new_nets {
+        [$block findNet [lindex $entry 1]] setDoNotTouch 0
+    }
     foreach entry [lsort -integer -index 0 $new_insts] {
         odb::dbInst_destroy [$block findInst [lindex $entry 1]]
     }
@@ -157,7 +174,6 @@ proc canonical_order {block before} {
         if {$special} {
             $net setSpecial
         }
-        $net setDoNotTouch $dont_touch
     }
     # The new instances' pins take a fresh page of the pin table in ascending order: every free pin slot
     # is held by placeholder instances meanwhile.
@@ -173,7 +189,6 @@ proc canonical_order {block before} {
         $inst setLocation {*}$location
         $inst setPlacementStatus $status
         $inst setSourceType $source
-        $inst setDoNotTouch $dont_touch
     }
     canonical_release_pins $pin_placeholders
 
@@ -198,6 +213,17 @@ proc canonical_order {block before} {
             if {$special} {
                 $iterm setSpecial
             }
+        }
+    }
+    foreach name [array names inst_data] {
+        [$block findInst $name] setDoNotTouch [lindex $inst_data($name) 5]
+    }
+    foreach name [array names net_data] {
+        [$block findNet $name] setDoNotTouch [lindex $net_data($name) 3]
+    }
+    foreach name $held_nets {
+        if {![info exists net_data($name)]} {
+            [$block findNet $name] setDoNotTouch 1
         }
     }
 
