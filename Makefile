@@ -12,7 +12,7 @@ SETUP := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
 .PHONY: all synth floorplan pdn place repair detail cts grt route eco final gds views signoff early floorplan-check ci stats \
-	power picture clean FORCE
+	power picture digest clean FORCE
 
 all: gds views
 
@@ -131,6 +131,10 @@ stats: $(BUILD)/1_synth.v
 power: $(BUILD)/1_synth.v
 	$(OPENROAD) scripts/power.tcl
 
+# Base-layer digest of the routed block, which release 1.2 commits under views/base_layers
+digest: $(FINAL) $(BUILD)/jerez_bis.gds
+	scripts/base_digest.sh $(FINAL) $(BUILD)/jerez_bis.gds $(BUILD)/base_layers
+
 # Routed picture with the spare islands highlighted, which needs the GUI loaded
 picture: $(FINAL)
 	QT_QPA_PLATFORM=offscreen DB=$(FINAL) PICTURE=$(BUILD)/reports/layout.png \
@@ -147,7 +151,9 @@ OWN_CHECKS = \
 	"scripts/reset_edges.sh" \
 	"STATS_INPUT=$(FINAL) $(OPENROAD) scripts/cell_stats.tcl" \
 	"POWER_INPUT=$(FINAL) $(OPENROAD) scripts/power.tcl" \
-	"SPARE_INPUT=$(FINAL) $(OPENROAD) scripts/spare_report.tcl"
+	"SPARE_INPUT=$(FINAL) $(OPENROAD) scripts/spare_report.tcl" \
+	"scripts/base_digest.sh $(FINAL) $(BUILD)/jerez_bis.gds $(BUILD)/base_layers && \
+		scripts/base_compare.sh views/base_layers $(BUILD)/base_layers"
 signoff: all
 	@failed=""; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \
