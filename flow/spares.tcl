@@ -15,7 +15,7 @@ set spare_mix {
     xnor2   XNOR2x2_ASAP7_75t_L   1
     buf4    BUFx4_ASAP7_75t_L     1
     buf8    BUFx8_ASAP7_75t_L     1
-    dff     DFFHQNx1_ASAP7_75t_L  2
+    dff     SDFHx1_ASAP7_75t_L    2
     tiehi   TIEHIx1_ASAP7_75t_R   1
 }
 
@@ -25,6 +25,7 @@ set spare_columns 10
 set spare_rows 7
 set spare_width 3.0
 set spare_move_max 6.0
+set spare_pin_clearance 6.0
 
 # Island centres
 # A regular grid over the core. A point whose island would touch a macro halo or the keep-out moves out of it,
@@ -45,7 +46,7 @@ proc spare_point_free {x y half_x half_y blocked core dbu} {
 }
 
 proc spare_islands {block} {
-    global spare_columns spare_rows spare_width spare_move_max
+    global spare_columns spare_rows spare_width spare_move_max spare_pin_clearance
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set x0 [expr {[$core xMin] / double($dbu)}]
@@ -55,13 +56,29 @@ proc spare_islands {block} {
     set half_x [expr {$spare_width / 2 + 0.5}]
     set half_y 1.0
 
+    # A macro's pin side keeps a further spare_pin_clearance clear, for the hold buffers at its pins.
     set blocked {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend blocked [list [expr {[$box xMin] / double($dbu) - 2.0}] [expr {[$box yMin] / double($dbu) - 2.0}] \
-                [expr {[$box xMax] / double($dbu) + 2.0}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+        if {![[$inst getMaster] isBlock]} {
+            continue
         }
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] / double($dbu) - 2.0}]
+        set right [expr {[$box xMax] / double($dbu) + 2.0}]
+        set pins_x 0.0
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                set pins_x [expr {$pins_x + [lindex [$iterm getAvgXY] 1]}]
+                incr pins
+            }
+        }
+        if {$pins > 0 && $pins_x / $pins > ([$box xMin] + [$box xMax]) / 2.0} {
+            set right [expr {$right + $spare_pin_clearance}]
+        } elseif {$pins > 0} {
+            set left [expr {$left - $spare_pin_clearance}]
+        }
+        lappend blocked [list $left [expr {[$box yMin] / double($dbu) - 2.0}] $right [expr {[$box yMax] / double($dbu) + 2.0}]]
     }
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
@@ -122,6 +139,7 @@ proc make_spares {block} {
         }
 
         set tie_net [odb::dbNet_create $block ${prefix}_lo]
+        set supply [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
         set x_start [expr {round(($cx - $spare_width / 2) * $dbu / $site_width) * $site_width}]
         set y [expr {$core_y + round(($cy * $dbu - $core_y) / $row_height - 1) * $row_height}]
         set x $x_start
@@ -140,9 +158,12 @@ proc make_spares {block} {
             $inst setPlacementStatus PLACED
             set x [expr {$x + [$master getWidth]}]
 
+            # global_connect skips dont_touch cells, so the supply pins are connected here.
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} {
+                    $iterm connect [dict get $supply [$mterm getSigType]]
+                    $iterm setSpecial
                     continue
                 }
                 if {$name eq "${prefix}_tielo"} {
@@ -151,7 +172,7 @@ proc make_spares {block} {
                     $iterm connect $tie_net
                 }
             }
-            if {![string match DFF* $master_name]} {
+            if {![string match SDF* $master_name]} {
                 $inst setDoNotTouch 1
             }
             incr count

@@ -263,8 +263,8 @@ foreach iterm $enable_sinks {
     dict set enabled "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
 }
 # Spare flops
-# Full scan covers the functional flops. A spare flop (name spare_*) is a plain flop with D and CLK on a tie cell
-# and QN read by nothing, so it sits on no chain and is counted apart.
+# Full scan covers the functional flops. A spare flop (name spare_*) is a scan flop with D, SI, SE and CLK on a tie
+# cell and QN read by nothing, so it sits on no chain and is counted apart.
 proc tied {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -291,10 +291,10 @@ set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match spare_* [$inst getName]] && [regexp {^(DFF|SDF)} $master]} {
-        if {![string match DFFHQN* $master]} {
-            fail "spare flop [$inst getName] is a $master, not a plain flop"
-        } elseif {![tied [$inst findITerm D]] || ![tied [$inst findITerm CLK]]} {
-            fail "spare flop [$inst getName] has D or CLK off a tie cell"
+        if {![string match SDFH* $master]} {
+            fail "spare flop [$inst getName] is a $master, not a scan flop"
+        } elseif {[lsearch [lmap pin {D SI SE CLK} {tied [$inst findITerm $pin]}] 0] >= 0} {
+            fail "spare flop [$inst getName] has an input off a tie cell"
         } elseif {![unread [$inst findITerm QN]]} {
             fail "spare flop [$inst getName] drives a load"
         }

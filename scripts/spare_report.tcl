@@ -199,8 +199,18 @@ dict for {name entry} $spares {
     if {[$inst getPlacementStatus] ne "FIRM"} {
         lappend findings "$name is [$inst getPlacementStatus], not FIRM"
     }
-    if {![string match DFF* $master_name] && ![$inst isDoNotTouch]} {
+    if {![regexp {^(DFF|SDF)} $master_name] && ![$inst isDoNotTouch]} {
         lappend findings "$name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set supply [dict get {POWER VDD GROUND VSS} $type]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply} {
+            lappend findings "$name/[[$iterm getMTerm] getName] is on [net_name [$iterm getNet]], not $supply"
+        }
     }
     foreach iterm [signal_iterms $inst] {
         set pin $name/[[$iterm getMTerm] getName]

@@ -66,6 +66,12 @@ switch $::env(CASE) {
     floating {
         rewire [[spare spare_r3c4_nand2_1] findITerm A] NULL
     }
+    unpowered {
+        set inst [spare spare_r3c4_nor2_0]
+        $inst setDoNotTouch 0
+        [$inst findITerm VDD] disconnect
+        $inst setDoNotTouch 1
+    }
     read {
         set load [functional_input $block]
         set net [odb::dbNet_create $block eco_read]
@@ -80,7 +86,7 @@ switch $::env(CASE) {
         set old [$load getNet]
         set net [odb::dbNet_create $block eco_spare_y]
         rewire $load $net
-        set inst [spare spare_r2c5_aoi21_0]
+        set inst [spare spare_r3c5_aoi21_0]
         rewire [$inst findITerm A1] $old
         rewire [$inst findITerm Y] $net
         set names [open $::env(SCRATCH)/functional.txt w]
@@ -88,10 +94,10 @@ switch $::env(CASE) {
         close $names
         set list [open $::env(SCRATCH)/rewired_taken.txt w]
         puts $list "# Rewired spare"
-        puts $list "spare_r2c5_aoi21_0 A1=[$old getName] A2=spare_r2c5_lo B=spare_r2c5_lo Y=eco_spare_y"
+        puts $list "spare_r3c5_aoi21_0 A1=[$old getName] A2=spare_r3c5_lo B=spare_r3c5_lo Y=eco_spare_y"
         close $list
         set list [open $::env(SCRATCH)/wrong_net_taken.txt w]
-        puts $list "spare_r2c5_aoi21_0 A1=spare_r2c5_lo A2=spare_r2c5_lo B=spare_r2c5_lo Y=eco_spare_y"
+        puts $list "spare_r3c5_aoi21_0 A1=spare_r3c5_lo A2=spare_r3c5_lo B=spare_r3c5_lo Y=eco_spare_y"
         close $list
     }
     no_spares {
@@ -116,7 +122,7 @@ switch $::env(CASE) {
 write_db $::env(SCRATCH)/$::env(CASE).odb
 TCL
 
-for edit in floating read other_island rewired no_spares; do
+for edit in floating unpowered read other_island rewired no_spares; do
     rm -f "$scratch/$edit.odb"
     if ! CASE=$edit GOOD=$good SCRATCH=$scratch timeout 300 openroad -no_init -exit "$scratch/edit.tcl" \
         > "$scratch/edit_$edit.log" 2>&1 || [ ! -f "$scratch/$edit.odb" ]; then
@@ -160,12 +166,13 @@ run() {
 
 run good "$good" $empty PASS
 run floating "$scratch/floating.odb" $empty FAIL "spare_r3c4_nand2_1/A floats"
+run unpowered "$scratch/unpowered.odb" $empty FAIL "spare_r3c4_nor2_0/VDD is on no net, not VDD"
 run read "$scratch/read.odb" $empty FAIL "spare_r1c1_inv_0/Y drives eco_read, read by"
 run other_island "$scratch/other_island.odb" $empty FAIL "spare_r0c1_xor2_0/B is on spare_r0c2_lo, not spare_r0c1_lo"
 run wrong_net "$scratch/rewired.odb" "$scratch/wrong_net_taken.txt" FAIL \
-    "spare_r2c5_aoi21_0/A1 is on $functional, listed as spare_r2c5_lo"
+    "spare_r3c5_aoi21_0/A1 is on $functional, listed as spare_r3c5_lo"
 run rewired "$scratch/rewired.odb" "$scratch/rewired_taken.txt" PASS
-run unlisted "$scratch/rewired.odb" $empty FAIL "spare_r2c5_aoi21_0/Y drives eco_spare_y, read by"
+run unlisted "$scratch/rewired.odb" $empty FAIL "spare_r3c5_aoi21_0/Y drives eco_spare_y, read by"
 run unreadable "$good" "$scratch/unreadable_taken.txt" FAIL 'cannot read "A"'
 run unknown "$good" "$scratch/unknown_taken.txt" FAIL "no instance spare_r0c0_inv_9"
 run not_spare "$good" "$scratch/not_spare_taken.txt" FAIL "$cell is no spare name"
@@ -176,4 +183,4 @@ if [ $failures -gt 0 ]; then
     echo "SPARE TEST FAIL: $failures cases"
     exit 1
 fi
-echo "SPARE TEST PASS: 12 cases"
+echo "SPARE TEST PASS: 13 cases"
