@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 faults they could show with a concrete failing case. Findings R1 to R14 came from that review. R15 to R18 came from a
 second reading of the plan's crossing and reset rules, and R19 to R22 from a reading of the clock structure of
 release 1.1 (SRAM clock gates, padding removal, SRAM clock advance and scan order by clock leaf) before it was built. Each row gives the fix now in the design plan and the testbench
-run or layout record that covers it. Serious findings are marked S and minor ones m.
+run or layout record that covers it. Serious findings are marked S and minor ones m. The spare cells of release 1.2
+and the metal-only change that follows them have a table of their own at the end.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,137 @@ run or layout record that covers it. Serious findings are marked S and minor one
        if any first stage is no longer followed by its second stage. The check fired on an ordering with the
        pairing turned off.
      - The tree stage's own check, sign-off ``crossings``, ``scripts/scan_shift.sh``
+
+Spare cells and metal-only changes
+==================================
+
+The spare plan (design plan, Spare cells) was read once before it was built, for the power of the spares and their
+ties, scan, the clock tree, placement density and what a metal-only change can do, with the flow run in a scratch
+build through placement and repair. S1 to S8 came from that reading. E1 to E8 came from a reading of the spare-cell
+and metal-only change jobs against the sign-off rules for ``frozen``, ``rebuilt`` and ``record``, and the rows that
+belong to the metal-only change stay open until it is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 5 33 33 21
+
+   * - Finding
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - S
+     - The placement stage re-creates the objects it made in name order, which destroys them first. The spares and
+       their tie nets are dont_touch, and the database refuses to destroy them (ODB-0362 at the first spare tie), so
+       placement stopped on every build.
+     - The ordering step lifts dont_touch while it re-creates the stage's new objects and sets it again once they are
+       connected. Its content check compares the flag before and after.
+     - The placement stage of route-13 and of CI, ``scripts/canonical_check.tcl`` in CI
+   * - S2
+     - S
+     - ``global_connect`` skips dont_touch cells (ODB-0383 for each one), so the supply pins of the 864 logic spares
+       and ties were on no net, and ``check_power_grid`` lists only the cells already on a net.
+     - The spares get their supply pins as they are made. The spare report fails on any spare supply pin off its
+       rail, and did so on a spare with VDD disconnected.
+     - ``scripts/spare_report.tcl`` on the placed database in CI and on the final one in ``make signoff``,
+       ``tests/spare_report_test.sh``, sign-off ``grid``
+   * - S3
+     - S
+     - A taken flop hung on a small gated leaf: 17 um away it adds about 3.4 fF, and an x1 LVT clock gate going from
+       6 to 9.4 fF makes every sink behind it 13.1 ps later at SS and 7.0 ps at FF, more than the +6.4 ps hold margin
+       at FF.
+     - The plan requires a leaf with room for the load (a ``BUFx12`` leaf costs about 2 ps) and timing at every
+       corner on extracted parasitics, with the clock report, before a change is accepted.
+     - The first metal-only change's sign-off run and clock report. Open until then.
+   * - S4
+     - m
+     - A spare flop that pipelines a clock gate's enable, clocked from behind that gate, stops once the gate closes,
+       so the gate never opens again.
+     - The plan says that such a flop is clocked from the gate's CLK net.
+     - The testbench's idle and partial-load runs on the changed netlist. Open until the first change.
+   * - S5
+     - m
+     - The project's checks did not know a taken spare. ``scripts/cell_stats.tcl`` dropped every spare flop from the
+       gated share by name, a taken one too.
+     - The cell statistics read the list of taken spares and count a taken one as logic of its unit. The floorplan
+       check reads the placed database, which a metal-only change never rewrites, so it needs no list. The change's
+       sign-off configuration lists a taken flop under ``frozen.except`` for the clock tree.
+     - ``scripts/cell_stats.tcl`` with a list naming one spare flop counted 8,060 flops against 8,059 on the same
+       database. The rest is open until the first change.
+   * - S6
+     - m
+     - With plain spare flops every state bit that a change adds is left out of scan, although putting a scan flop on
+       a chain is only a few net edits.
+     - The spare flops are ``SDFHx1`` with D, SI, SE and CLK tied. The plan gives the edits that put one on a chain.
+     - Floorplan check (a spare flop must be a tied scan flop on no chain), spare report
+   * - S7
+     - m
+     - Islands moved out of the macro halos landed in front of the macro pins: three in the 4.55 um between the
+       coefficient and spectrum bank halos, 3 um from the coefficient pins, and two 2.3 um from the ring's pins. The
+       hold slot rose from 40.1% to 42.4% at detailed placement, the largest rise of any region.
+     - Each macro keeps a further 6 um clear on its pin side, found from its pins. Those islands moved behind or
+       beside the macros or were left out (51 islands in place of 54).
+     - Utilization by region and the island table of the spare report on route-13
+   * - S8
+     - m
+     - The mix was said to fix a wrong term in the lane sum, but a change to every bit of a word, such as negating a
+       16-bit sum in four lanes, needs 64 XOR, while the lane channel's islands hold fewer than 40.
+     - The plan states the reach: two XOR-type cells and four AOI or OAI terms an island, so a clamp, a rounding
+       carry-in, a forced bit or a decode fix fits, and a word-wide change needs new base layers.
+     - The plan. No run covers it.
+   * - E1
+     - S
+     - The ECO's ``frozen`` check compares with the base built in the same run, and ``rebuilt`` and ``record`` allow
+       1% and 2%, so a rebuild that differs from release 1.2 by a few places or one threshold swap would pass, and a
+       clean checkout has no GDS of release 1.2.
+     - Release 1.2 commits a base-layer digest (``views/base_layers``: the sorted instance list with fill and taps,
+       and a digest of each GDS layer), written by ``scripts/base_digest.sh``. ``make signoff`` compares every build
+       with it, and the metal-only change will compare its GDS with it, metal and via layers allowed.
+     - ``scripts/base_compare.sh`` in ``make signoff`` on the release build; ``tests/base_digest_test.sh`` failed a
+       moved shape on a base layer, a moved metal shape unless its layer was allowed, and a changed instance line
+   * - E2
+     - S
+     - Incremental routing moves neighbouring wires and clock trunks next to +6.4 ps of hold and +14.6 ps of setup,
+       and a metal-only change can't mend hold by threshold swaps.
+     - The change routes only its own nets, every other net held as special wiring, with a goal on ``nets_rerouted``.
+     - The metal-only change's configuration and notes. Open until then.
+   * - E3
+     - S
+     - A spare report that fails on any read or untied spare fails by design once a change has taken spares.
+     - The report reads a list of taken spares (``flow/spares_taken.txt``, empty in release 1.2), checks that each is
+       wired as listed, and keeps failing on any other spare that is read or untied. Taken spares keep their names.
+     - ``tests/spare_report_test.sh`` (a rewired spare passes when listed, fails when not, and fails when listed with
+       another net)
+   * - E4
+     - S
+     - Spares made after global placement are in the placed database that the floorplan check reads in CI, and every
+       spare flop failed it.
+     - The check takes ``spare_*`` flops apart (tied scan flops on no chain, counted) and still fails on a functional
+       flop without its scan twin.
+     - Floorplan check in CI and ``make signoff``, ``tests/floorplan_check_test.sh`` (a floating spare input, a read
+       spare flop and an unscanned functional flop each fail)
+   * - E5
+     - S
+     - CI for the change would run lock, design and bench only, so the patched RTL would get neither coverage nor
+       mutants.
+     - CI runs lock, design, bench, coverage and mutants on both configurations.
+     - CI at the metal-only change's release. Open until then.
+   * - E6
+     - m
+     - With the change only in a patch, the specification would still give the old behaviour.
+     - The specification's row changes in place with a sentence on earlier releases.
+     - The metal-only change's release. Open until then.
+   * - E7
+     - m
+     - Cell power was to rise by no more than the spares' leakage, less than a re-placed block moves.
+     - Standard-cell power at TT within 2% of release 1.1 at each load, the spares' leakage given apart, partial-load
+       ratio at most 59.0%.
+     - ``scripts/power.tcl`` and its breakdown on route-13 and the release build
+   * - E8
+     - m
+     - A second configuration without the base's ``[[allow]]``, ``[[fault]]`` and ``design`` entries fails
+       ``structure``, has no faults to judge, or proves its netlist against the frozen RTL.
+     - The entries that every configuration shares are in ``signoff/jerez_bis.shared.toml``, which
+       ``signoff/jerez_bis.toml`` includes, and a change's configuration will include it too.
+     - Sign-off runs of release 1.2 read it. The second configuration is open until the first change.

@@ -749,6 +749,140 @@ on two cycles, and give one block per 256 cycles. Three lanes can't divide four 
 behind clock gates, and the ungated ones are counters and state bits. Flops and clock buffers are LVT, and the resizer
 may use SLVT on critical paths up to the 32% share. RVT is used off the critical paths.
 
+Spare cells
+===========
+
+From release 1.2 the block carries spare cells, so that a late functional or timing change can be made in the metal
+and via layers alone and the top keeps its base masks. The spares are spread in islands over the standard-cell rows,
+and every island holds every spare type, so a change takes its cells from the island nearest its endpoints.
+
+Mix
+---
+
+The mix follows the changes that a block like this takes late. A wrong bit or term in a datapath (the lane sum, the
+output rounding and saturation, the FFT's rounding) needs an XOR or XNOR and an AND-OR term. A decode or enable fix
+in control (scheduler, APB registers, clock-gate enables) needs NAND, NOR, inverters and AOI or OAI terms. A timing
+fix needs a stronger driver or a buffer to split a load, and a missing state bit needs a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 50
+
+   * - Kind
+     - Cell
+     - Each island
+     - Use
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - Polarity fixes, and the inversions that any NAND or NOR function needs
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1`` (LVT)
+     - 2 each
+     - Decode and enable terms
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1`` (LVT)
+     - 1 each
+     - A forced bit or an extra term in an enable, in one stage
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1`` (LVT)
+     - 1 each
+     - A two-way select or a two-term enable
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2`` (LVT)
+     - 1 each
+     - A wrong sum, carry, rounding or sign bit
+   * - ``buf4``, ``buf8``
+     - ``BUFx4``, ``BUFx8`` (LVT)
+     - 1 each
+     - A stronger driver, a split load, a delay for hold, or a long wire to the island
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - A state bit or a pipeline stage on an enable
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - A constant one for a forced input
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - The island's tie, which also gives a constant zero
+
+The ``xp`` and ``x1p5`` sizes are on the don't-use list, so the smallest sizes are x1, and the XOR and XNOR are x2,
+which are smaller than the x1 cells of those functions (0.594 against 0.648 um). The logic spares are LVT like the
+logic around them, because a metal-only change can't swap a threshold voltage later. The two ties are RVT, so the
+repair stage's tie split, which works on the LVT tie cells that synthesis leaves, does not touch them. The spare flop
+is the scan flop that every functional flop becomes. ``SDF*`` is on the don't-use list only to keep synthesis and
+the resizer from making scan flops of their own, and a spare made by the flow is no such case. With its scan pins a
+taken flop can join a chain by a metal change (SI from one chain member, QN to the next, SE on a ``scan_en`` buffer),
+which a plain flop could not. There is no spare clock gate, since ``ICG*`` is barred for the same reason and a change
+of a gate's enable is made in the logic in front of it.
+
+An island reaches single bits and shared terms, not whole words. It has two XOR-type cells and four AOI or OAI
+terms, so a clamp, a rounding carry-in, a forced bit or a decode fix fits on one or two islands, while a change that
+touches every bit of a word, such as a negation of a 16-bit sum in four lanes (64 XOR), needs more islands than
+the lane channel holds and a change of the base layers.
+
+Amount and pitch
+----------------
+
+An island holds 18 cells, 8.80 um of cell width in four rows (2.377 um2). The islands sit on a grid of 10 columns and
+7 rows over the core, 18.18 um by 16.24 um apart, so a cell is at most (18.18 + 16.24) / 2 = 17.2 um (Manhattan) from
+the nearest grid point. A grid point whose island would touch a macro halo, the keep-out, or the 6 um in front of a
+macro's pins (where the hold buffers at the SRAM inputs go) moves out of it by up to 6 um. That keeps islands beside
+the ring, on both sides of the two spectrum bank columns (one of them next to the output units) and in the
+coefficient gap. Points inside the coefficient banks, the keep-out and the ring's pin front have no island, so the
+rows beside those macros are served from the next column, up to about 22 um away. That leaves 51 islands, 918 cells
+and 121.2 um2, which is 1.6% of release 1.1's 7,612 um2 of standard cells (route-11, fill and taps aside). The spare
+report gives the figures of each build, and the largest distance from any standard cell to the nearest island of each
+type.
+
+The distance costs time twice, once on the driver that now also reaches the island and once on the spare's own
+output. At SS an x1 LVT gate adds about 5.1 ps per fF (``NAND2x1`` rise, Liberty), and a routed signal wire has
+about 0.173 fF/um (the kit's estimate), so 17 um each way add about 15 ps to each of the two drivers, on top of the
+spare's own delay of about 25 ps. A ``buf4`` or ``buf8`` spare on the far side halves the wire part. Paths with less
+slack than that, such as the setup path of release 1.1 from ``out1_ready`` to a word clock gate (+14.6 ps), need a
+spare buffer or a change on another path.
+
+Ties, scan and power
+--------------------
+
+Each island's ``tielo`` drives every input of its spares, the flops' D, SI, SE and CLK included, so no gate floats.
+That is 36 inputs, about 30 fF, on a tie cell that has no capacitance limit in its Liberty. Outputs are left open. A
+spare is therefore static, draws only leakage, and adds no clock load. The ``tiehi`` output is open too until a
+change takes it.
+
+Full scan covers the functional flops, every one of which is a scan flop on one of the eight chains, and the floorplan
+check fails on any that is not. The spare flops are on no chain and are counted apart. A change that takes a spare
+flop must do four things:
+
+- clock it from a leaf of the ``clk`` tree that serves the logic it joins and has room for the load. A flop 17 um
+  from the leaf adds about 3.4 fF. On a ``BUFx12`` leaf that costs about 2 ps, while an x1 clock gate that already
+  drives 6 fF slows every sink behind it by about 13 ps at SS and 7 ps at FF, more than the hold margin. A flop that
+  feeds a clock gate's enable is clocked from that gate's CLK net, never from behind the gate, or the gate could
+  never open again;
+- give it a reset through its D logic if it needs one, since the design's resets are synchronous;
+- put it on a chain, or list it as a flop outside scan in the change's record with the faults it leaves untested;
+- time every corner again on extracted parasitics, with the clock report, before the change is accepted.
+
+Flow
+----
+
+The spares are made in the placement stage, once the timing-driven global placement has placed the logic, so that
+the placer does not pull them together onto their tie nets. Their supply pins are connected as they are made, since
+``global_connect`` skips dont_touch cells. Their names begin with ``spare_`` and give their island
+(``spare_r3c9_nand2_1`` is the second NAND2 of the island in grid row 3, column 9). They are placed around their grid
+points and legalized with the logic, and then made FIXED. The logic spares, the ties and the tie nets are dont_touch,
+so the resizer leaves them alone in every repair. The flops are left free, because the tree builder stops on a
+dont_touch flop, and they are no sinks of the tree, since their clock pin is on a tie net. The hold fix on the routed
+database skips every dont_touch cell.
+
+A metal-only change on these spares can rewire any spare into the logic, invert a signal, add a term, add a buffer
+for drive or delay, add a state bit and put it on a chain, and tie an input to a constant. It can't resize, move or
+swap the threshold of any cell, add a cell beyond those left on the islands, or add a clock gate. A hold miss can
+then be fixed only with delay from spare buffers, a pair of spare inverters or a longer wire.
+
 Verification
 ============
 

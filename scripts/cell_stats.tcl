@@ -23,6 +23,21 @@ if {[file extension $input] eq ".odb"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Taken spares
+# A spare that an ECO took is functional logic and counts with its unit's cells and flops.
+set taken_file flow/spares_taken.txt
+if {[info exists ::env(SPARE_TAKEN)]} {
+    set taken_file $::env(SPARE_TAKEN)
+}
+set taken [dict create]
+set file [open $taken_file]
+foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne "" && [string index [string trim $line] 0] ne "#"} {
+        dict set taken [lindex $line 0] 1
+    }
+}
+close $file
+
 # Clock source of a register
 # The clock pin is followed back through buffers and inverters; it is gated when an ICG drives it.
 proc gated {iterm} {
@@ -64,7 +79,7 @@ foreach inst [$block getInsts] {
     }
     set unit "(top level)"
     regexp {^([^.]+)\.} [$inst getName] -> unit
-    set spare [string match spare_* [$inst getName]]
+    set spare [expr {[string match spare_* [$inst getName]] && ![dict exists $taken [$inst getName]]}]
     if {$spare} {
         set unit "(spares)"
     }
