@@ -135,9 +135,12 @@ power: $(BUILD)/1_synth.v
 digest: $(FINAL) $(BUILD)/jerez_bis.gds
 	scripts/base_digest.sh $(FINAL) $(BUILD)/jerez_bis.gds $(BUILD)/base_layers
 
-# Routed picture with the spare islands highlighted, which needs the GUI loaded
+# Routed pictures with the spare islands highlighted, which needs the GUI loaded: with the wires, and with the
+# cells alone
 picture: $(FINAL)
 	QT_QPA_PLATFORM=offscreen DB=$(FINAL) PICTURE=$(BUILD)/reports/layout.png \
+		openroad -gui -no_init -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DB=$(FINAL) PICTURE=$(BUILD)/reports/spares.png PICTURE_CELLS=1 \
 		openroad -gui -no_init -exit scripts/picture.tcl
 
 # Sign-off runs the command and then our own checks on the final database. Every check runs even when one
