@@ -3,29 +3,117 @@ Jerez-BIS integration
 =====================
 
 Jerez-BIS is a flat ASAP7 block with seven SRAM macros, clocked by ``clk`` at 1.1 GHz and ``pclk`` at 200 MHz.
-This note is for the owner of the level above, and goes with the hand-off package that ``make handoff`` writes to
+From release 1.2 it also carries 918 spare cells for later changes in the metal and via layers alone. This note is
+for the owner of the level above, and goes with the hand-off package that ``make handoff`` writes to
 ``build/jerez_bis/handoff``.
 
-Every figure names the run it comes from in the column "run" or beside it. They come from route-11, the layout that
-``make signoff`` built in one pass from a clean clone of commit d413573 with an empty build folder, from its sign-off
-run and the project's scripts after it, and from our own hand-off checks on that database. Route-11 is the layout of
-release 1.1 (tag release-1.1). The commits between d413573 and the release add this note and a reset probe to the
-checks that ``make signoff`` runs after the stages. No stage reads them, and every stage's input stamp matched at
-the release commit. Route-11's LEF abstract and its three timing views are byte for byte the views committed in the
-repository, which route-10, an earlier build of the same stage inputs, also wrote.
+Every figure names the run it comes from in the column "run" or beside it. The figures of release 1.2 come from
+route-13, from its sign-off run and the project's scripts after it, and from the hand-off checks on that database.
+Route-13 is the routed trial of the release 1.2 flow. It was built from the stage inputs of commit 54bd434 with
+``make grt``, ``make route`` and ``make all``, and its sign-off run passed. Its LEF abstract and its three timing
+views are byte for byte the views committed in the repository. Figures of release 1.1 name route-11, the layout of
+release 1.1 (tag release-1.1), and figures of release 1.0.1 name route-7 or route-8, which repeats route-7's
+figures.
 
-Changes from release 1.0.1
-==========================
+**To be added:** route-14, a fresh build of the same stage inputs in one pass, and whether its views and figures
+equal route-13's.
 
-Release 1.1 keeps the function, outline, pins, constraints and targets of release 1.0.1 and recovers clock power.
-Each spectrum bank's SRAM has a read and a write clock gate in its wrapper, and each coefficient bank's SRAM one
-gate. The clock tree is built again with its gates sized by load and no padding beyond what balance needs, the SRAM
-clock pins are clocked about 40 ps ahead of the registers on purpose, and the scan chains are ordered again by clock
-leaf after the tree.
+Changes from release 1.1
+========================
 
-The LEF abstract of release 1.1 is byte for byte that of release 1.0.1. The timing views differ in almost every
-table, because the clock insertion is shorter. The mean clock arrival at the registers, which the port budgets count
-from, moved as the table gives (``scripts/check_views.tcl`` on route-8 and route-11).
+Release 1.2 keeps the function, RTL, outline, pins, constraints and targets of release 1.1 and adds spare cells, so
+that a late functional or timing fix can be made in the metal and via layers alone. The plan for them is in the
+design plan (Jerez-BIS design plan, section Spare cells).
+
+Spare cells
+-----------
+
+The block holds 918 spare cells in 51 islands of 18 cells each. They take 121.2 um2, which is 1.59% of the
+standard-cell area of 7,633 um2 (route-13, spare report). The islands sit on a grid of 10 columns and 7 rows over
+the core, 18.18 um apart in x and 16.24 um in y. An island that would touch a macro halo, the keep-out or the 6 um in
+front of a macro's pins is moved out of it, and grid points inside the coefficient banks, the keep-out and the ring's
+pin front have no island. Every standard cell lies within 22.25 um of a spare of each kind (route-13, spare report).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 14 22 20
+
+   * - Kind
+     - Cell
+     - Each island
+     - In the block
+     - run
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 102
+     - route-13
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 102
+     - route-13
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 102
+     - route-13
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - 51 each
+     - route-13
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - 51 each
+     - route-13
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2_ASAP7_75t_L``, ``XNOR2x2_ASAP7_75t_L``
+     - 1 each
+     - 51 each
+     - route-13
+   * - ``buf4``, ``buf8``
+     - ``BUFx4_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_L``
+     - 1 each
+     - 51 each
+     - route-13
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 102
+     - route-13
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - 51
+     - route-13
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 51
+     - route-13
+
+The logic spares and the flops are LVT and the two ties RVT. A spare is named after its island's grid row and column,
+its kind and its index, as ``spare_r<row>c<column>_<kind>_<index>`` (``spare_r3c9_nand2_1`` is the second NAND2 of
+the island in row 3, column 9). The island's tie is ``spare_r<row>c<column>_tielo`` and drives the net
+``spare_r<row>c<column>_lo``.
+
+Each island's ``TIELOx1`` ties every input of its spares low, the flops' D, SI, SE and CLK included. The outputs are
+left open, and so is the ``TIEHIx1`` output until a change takes it. The spares are placed FIXED, and the 102 spare
+flops are on no scan chain (route-13, floorplan check). A spare is therefore static, draws only leakage and adds no
+clock load.
+
+For the top, the spare cells are part of the block's GDS, netlist and SPEF, with their tie nets. They connect to no
+port, so they have no effect on the ports, the pins or the port budgets. Together they draw 0.0012 mW of leakage at
+TT at every load (route-13, ``scripts/power.tcl``). A later metal-only release will change only the block's metal and
+via layers, so the base layers that the top takes with release 1.2 stay as they are.
+
+Clock arrival
+-------------
+
+The mean clock arrival at the registers, which the port budgets count from, moved as the table gives
+(``scripts/check_views.tcl`` on route-11 and route-13).
 
 .. list-table::
    :header-rows: 1
@@ -33,89 +121,117 @@ from, moved as the table gives (``scripts/check_views.tcl`` on route-8 and route
 
    * - Clock
      - Corner
-     - Release 1.0.1 (ps)
      - Release 1.1 (ps)
+     - Release 1.2 (ps)
      - Change (ps)
      - run
    * - ``clk``
      - SS
-     - 596.0
      - 447.7
-     - -148.3
-     - route-8, route-11
+     - 438.8
+     - -8.9
+     - route-11, route-13
    * - ``clk``
      - TT
-     - 440.3
      - 333.8
-     - -106.5
-     - route-8, route-11
+     - 327.7
+     - -6.1
+     - route-11, route-13
    * - ``clk``
      - FF
-     - 350.0
      - 268.3
-     - -81.7
-     - route-8, route-11
+     - 264.0
+     - -4.3
+     - route-11, route-13
    * - ``pclk``
      - SS
-     - 293.5
      - 272.5
-     - -21.0
-     - route-8, route-11
+     - 273.7
+     - +1.2
+     - route-11, route-13
    * - ``pclk``
      - TT
-     - 216.8
      - 202.5
-     - -14.3
-     - route-8, route-11
+     - 203.4
+     - +0.9
+     - route-11, route-13
    * - ``pclk``
      - FF
-     - 172.8
      - 162.4
-     - -10.4
-     - route-8, route-11
+     - 163.3
+     - +0.9
+     - route-11, route-13
 
-The top's clock tree must be balanced again to the release 1.1 views. A top still balanced to release 1.0.1 clocks
-its registers on the far side of each ``clk`` port about 148 ps later at SS (82 ps at FF) than the block now expects.
-It then captures the block's outputs late by that much, which comes off their hold, and launches into the block's
-inputs late, which comes off their setup.
+The ``clk`` registers are now clocked 8.9 ps earlier at SS and 4.3 ps earlier at FF, and the ``pclk`` registers at
+most 1.2 ps later. A top balanced to release 1.1 should be balanced to the release 1.2 figures, and it must be timed
+again with the release 1.2 views and SDC in any case. Left as it is, such a top captures the block's ``clk`` outputs
+up to 4.3 ps late at FF, which comes off their hold, and launches into the ``clk`` inputs up to 8.9 ps late at SS,
+which comes off their setup. The block's own margins are larger than those shifts (route-13 sign-off): the worst
+output hold at FF is +41.4 ps, and the worst setup at SS is +25.9 ps, on a path from the input ``out1_ready``. The
+top's own margins on those paths are for the top to check.
 
-The next table gives the largest difference at each corner, found by ``scripts/lib_compare.py`` between the two
-releases' Liberty files. Of the 762 timing tables a corner, 761 differ at SS and all 762 at TT and FF. The pin
-capacitances differ on 192 pins, by at most 3.66 fF on ``clk``, and the cell area is 11,838.338 um2 against
-12,155.982 um2.
+Timing views and abstract
+-------------------------
+
+The LEF abstract of release 1.2 is byte for byte that of release 1.1. The timing views differ in almost every table,
+because the block was placed, clocked and routed again with the spares among the logic. Of the 762 timing tables a
+corner, 759 differ at SS and TT and 760 at FF. The pin capacitances differ on 191 pins, by at most 0.83 fF on
+``in_data[19]``, and the cell area is 11,981.264 um2 against 11,838.338 um2. The table gives the largest difference
+at each corner, found by ``scripts/lib_compare.py`` between the two releases' Liberty files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 17 17 17 17
+   :widths: 8 17 17 15 13 16 14
 
    * - Corner
      - Largest
      - ``clk`` setup and hold
+     - ``clk`` clock to output
      - ``clk`` insertion tables, min and max
      - ``pclk`` arcs
      - run
    * - SS
-     - 248.0 ps (``out0_data[6]`` clock to output)
-     - 169.7 ps (``out1_ready`` setup)
-     - 211.7 and 165.8 ps
-     - 136.8 ps (``apb_rdata[16]``)
-     - route-8, route-11
+     - 42.9 ps (``in_data[20]`` setup)
+     - 42.9 ps (``in_data[20]`` setup)
+     - 38.3 ps (``out0_data[21]``)
+     - 3.6 and 13.5 ps
+     - 37.0 ps (``apb_addr[4]`` hold)
+     - route-11, route-13
    * - TT
-     - 169.5 ps (``out0_data[6]`` clock to output)
-     - 118.6 ps (``out0_ready`` setup)
-     - 138.6 and 113.0 ps
-     - 96.8 ps (``apb_slverr``)
-     - route-8, route-11
+     - 33.3 ps (``apb_addr[3]`` setup)
+     - 28.4 ps (``in_data[20]`` setup)
+     - 26.7 ps (``out0_data[21]``)
+     - 3.4 and 7.8 ps
+     - 33.3 ps (``apb_addr[3]`` setup)
+     - route-11, route-13
    * - FF
-     - 125.1 ps (``out0_data[6]`` clock to output)
-     - 95.6 ps (``out0_ready`` setup)
-     - 98.6 and 88.7 ps
-     - 75.9 ps (``apb_slverr``)
-     - route-8, route-11
+     - 25.9 ps (``apb_addr[3]`` setup)
+     - 19.8 ps (``in_data[20]`` setup)
+     - 20.0 ps (``out0_data[21]``)
+     - 3.3 and 1.3 ps
+     - 25.9 ps (``apb_addr[3]`` setup)
+     - route-11, route-13
 
-A release 1.0.1 package must not be mixed with a release 1.1 layout. The GDS, netlist and SPEF of one release go
-with that release's views and SDC only. Release 1.0.1 differs from release 1.0 in its layout and its timing views,
-by up to 37.4 ps at SS, and its LEF is that of release 1.0.
+Power window
+------------
+
+Sign-off now judges power and the static drop over the steady state of the workload run at full load, from 5,300
+to 7,450 ns of the 7,951 ns run, in which ``clk`` has a period of 0.910 ns. Release 1.1's sign-off figure covered the
+whole run, with reset, configuration and fill. The sign-off power of release 1.2 (62.40 mW on route-13) and that of
+release 1.1 (34.37 mW on route-11) are therefore not comparable, and neither are the two releases' drops. The power
+script's cell figures, which the section Power gives, moved by less than 1% (route-11, route-13).
+
+Packages and older tops
+-----------------------
+
+A release 1.1 package must not be mixed with a release 1.2 layout. The GDS, netlist and SPEF of one release go with
+that release's views and SDC only. The views of the two releases differ by up to 42.9 ps, their SDC name different
+reference registers, and only the release 1.2 GDS holds the spares that a later metal-only release is built on.
+
+A top still balanced to release 1.0.1 must be balanced again. The mean ``clk`` arrival at SS moved -148.3 ps from
+release 1.0.1 to release 1.1 (route-8, route-11) and -8.9 ps more to release 1.2 (route-13), -157.2 ps in all, and
+-86.0 ps at FF. Such a top clocks its registers that much later than the block now expects, which comes off the
+hold of the block's outputs at the top and the setup of its inputs.
 
 Package
 =======
@@ -133,7 +249,7 @@ Package
    * - ``jerez_bis_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing views, one corner each
    * - ``jerez_bis.v``
-     - gate netlist without fill and tap cells
+     - gate netlist with the spare cells, without fill and tap cells
    * - ``jerez_bis.spef``
      - parasitics of the routed block
    * - ``jerez_bis_func.sdc``, ``jerez_bis_shift.sdc``
@@ -163,36 +279,36 @@ north edge has no pins, and no pin lies beside the keep-out. Positions are along
      - M4
      - ``in_data[23:0]``, ``in_valid``, ``in_ready`` (26 pins)
      - y 39.036 to 78.972
-     - route-11
+     - route-13
    * - east
      - M4
      - ``out0_data[31:0]``, ``out0_valid``, ``out0_ready``, ``out1_data[31:0]``, ``out1_valid``, ``out1_ready``
        (68 pins, interleaved)
      - y 71.772 to 79.452
-     - route-11
+     - route-13
    * - south
      - M5
      - ``apb_*`` (81 pins)
      - x 0.732 to 124.860
-     - route-11
+     - route-13
    * - south
      - M5
      - ``clk`` at x 98.556, ``pclk`` at x 99.516
      -
-     - route-11
+     - route-13
    * - south
      - M5
      - ``rst_n`` at x 120.348, ``presetn`` at 121.596, ``test_mode`` at 122.076, ``scan_en`` at 2.652
      -
-     - route-11
+     - route-13
    * - south
      - M5
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - x 2.940 to 173.532
-     - route-11
+     - route-13
 
 The exact place of every pin is in the LEF. ``scripts/check_lef.py`` compares each of them with the routed DEF, and
-on route-11 found all 197 signal pins in both (26 west, 68 east, 103 south).
+on route-13 found all 197 signal pins in both (26 west, 68 east, 103 south).
 
 Keep-out
 ========
@@ -200,7 +316,8 @@ Keep-out
 The northeast corner is kept free for the die's thermal sensor and process monitor. It is the square from x 149.634
 to 186.084 um and y 81.540 to 117.990 um (36.45 um on a side, 6% of the outline). The layout has no rows, cells,
 pins or M1 to M7 shapes there, and the abstract leaves it open on M1 to M7 and on the threshold-voltage implant
-layers. The top may place the sensor, the monitor and their wiring there on M1 to M7.
+layers (route-13, ``scripts/check_lef.py``). No spare island lies there. The top may place the sensor, the monitor
+and their wiring there on M1 to M7.
 
 M8 and M9 stay the block's over the whole outline, the keep-out included. The block's supply straps cross it on both
 layers, so the top must put no shape on M8 or M9 there.
@@ -223,19 +340,19 @@ M1 and M2 rails on every row. Every SRAM macro has its own M5 and M7 straps.
    * - M9, vertical
      - VDD
      - x = 9.36 + 21.6 k, k = 0 to 8
-     - route-11
+     - route-13
    * - M9, vertical
      - VSS
      - x = 6.16 + 21.6 k, k = 0 to 8
-     - route-11
+     - route-13
    * - M8, horizontal
      - VDD
      - y = 9.36 + 10.8 k, k = 0 to 9
-     - route-11
+     - route-13
    * - M8, horizontal
      - VSS
      - y = 6.16 + 10.8 k, k = 0 to 10
-     - route-11
+     - route-13
 
 The top connects to the M9 straps, which it can feed anywhere along their length. The M8 straps also end in pin
 shapes 0.04 um wide at the east and west edges, which the LEF repeats, but M8 is obstructed over the block and the
@@ -244,9 +361,9 @@ drop below assumes a feed on M9.
 Static drop
 -----------
 
-The sign-off analysis is static and holds every M9 pin shape of a rail at the ideal supply. Drops add
-through the hierarchy, so the package, the bumps and the top's grid share what is left of the 2% limit on each rail
-(14 mV at 0.7 V).
+The sign-off analysis is static. It takes the power of the workload run's steady state at full load (5,300 to
+7,450 ns) and holds every M9 pin shape of a rail at the ideal supply. Drops add through the hierarchy, so the
+package, the bumps and the top's grid share what is left of the 2% limit on each rail (14 mV at 0.7 V).
 
 .. list-table::
    :header-rows: 1
@@ -259,19 +376,21 @@ through the hierarchy, so the package, the bumps and the top's grid share what i
      - Worst place
      - run
    * - VDD
-     - 5.25 mV
-     - 0.75%
-     - 1.25% (8.75 mV)
-     - ``delaybuf_66_clk`` at (80.892, 51.030) um
-     - route-11, sign-off
+     - 6.20 mV
+     - 0.89%
+     - 1.11% (7.80 mV)
+     - ``delaybuf_65_clk`` at (80.892, 51.030) um
+     - route-13, sign-off
    * - VSS
-     - 3.35 mV
-     - 0.48%
-     - 1.52% (10.65 mV)
-     - ``spectrum.bank2.macro`` at (107.428, 44.160) um
-     - route-11, sign-off
+     - 7.32 mV
+     - 1.05%
+     - 0.95% (6.68 mV)
+     - ``clock_trim_95`` at (2.619, 76.680) um
+     - route-13, sign-off
 
-The macros draw only what their typical-only Liberty gives, so both drops are estimates.
+VSS is now the worse rail, and its worst place lies at the west edge, within the span of the west pins. The figures
+are not comparable with release 1.1's, which took the power of the whole run. The macros draw only what their
+typical-only Liberty gives, so both drops are estimates.
 
 Clocks
 ======
@@ -293,44 +412,46 @@ budgets count from.
      - run
    * - ``clk``
      - SS
-     - 389.4 to 488.2
-     - 447.7
-     - route-11, check_views
+     - 392.9 to 474.6
+     - 438.8
+     - route-13, check_views
    * - ``clk``
      - TT
-     - 288.4 to 360.5
-     - 333.8
-     - route-11, check_views
+     - 291.6 to 352.7
+     - 327.7
+     - route-13, check_views
    * - ``clk``
      - FF
-     - 230.6 to 286.2
-     - 268.3
-     - route-11, check_views
+     - 233.6 to 286.0
+     - 264.0
+     - route-13, check_views
    * - ``pclk``
      - SS
-     - 241.2 to 305.3
-     - 272.5
-     - route-11, check_views
+     - 245.1 to 309.6
+     - 273.7
+     - route-13, check_views
    * - ``pclk``
      - TT
-     - 179.8 to 227.9
-     - 202.5
-     - route-11, check_views
+     - 182.4 to 231.4
+     - 203.4
+     - route-13, check_views
    * - ``pclk``
      - FF
-     - 144.8 to 183.6
-     - 162.4
-     - route-11, check_views
+     - 146.7 to 186.9
+     - 163.3
+     - route-13, check_views
 
-The start of each ``clk`` range is an SRAM clock pin. The seven SRAMs are clocked about 40 ps ahead of the
-registers on purpose, which gives their input pins hold margin with fewer hold buffers, so the ``clk`` range does not
-centre on the registers. The top must balance on the mean arrival at the registers, which the hand-off SDC's
-reference register marks, and not on the middle of the range.
+The start of each ``clk`` range is an SRAM clock pin. The seven SRAMs are clocked ahead of the registers on purpose,
+which gives their input pins hold margin with fewer hold buffers, so the ``clk`` range does not centre on the
+registers. The top must balance on the mean arrival at the registers, which the hand-off SDC's reference register
+marks, and not on the middle of the range. The spare flops are no sinks of the tree, since their clock pins are
+tied.
 
 Sign-off times the block with a ``BUFx2_ASAP7_75t_R`` at the clock pins, which moves every arrival later. With that
-driver the means are 455 and 272 ps for ``clk`` and 281 and 166 ps for ``pclk`` at SS and FF. The skew at SS is 60 ps
-over the ``clk`` registers, 87 ps with the SRAM clock pins, whose arrivals are 403 to 430 ps, and 54 ps for ``pclk``
-(route-11, ``scripts/clock_report.tcl``, which does not measure TT).
+driver the means are 446.5 and 267.4 ps for ``clk`` and 282.4 and 167.2 ps for ``pclk`` at SS and FF. At SS the skew
+is 53.6 ps over the ``clk`` registers, 69.4 ps with the SRAM clock pins, and 53.9 ps for ``pclk``. The SRAM clock pins
+arrive at 406.2 to 428.3 ps, 18 to 40 ps ahead of the ``clk`` registers' mean (route-13, ``scripts/clock_report.tcl``,
+which does not measure TT).
 
 The top's tree must allow for this insertion. The port budgets assume that the top's registers on the other side of
 each port are clocked about one mean arrival after the edge at the block's clock pin, as the block's own registers
@@ -358,20 +479,20 @@ than 5 ps from the mean at any corner.
      - FF (ps)
      - run
    * - ``clk``
-     - ``output0.word[8].value[31]$_DFF_P_``
+     - ``lane2.product[2][25]$_DFF_P_``
      - +0.05
-     - -0.09
-     - -0.09
-     - route-11, check_views
+     - -0.15
+     - -0.11
+     - route-13, check_views
    * - ``pclk``
-     - ``apb.published_config[22]$_SDFF_PP1_``
-     - +0.69
-     - -0.14
-     - -0.66
-     - route-11, check_views
+     - ``apb.published_config[19]$_SDFF_PP0_``
+     - +0.20
+     - -0.05
+     - -0.15
+     - route-13, check_views
 
 The figures are each reference's clock arrival less the mean of its clock. The registers are chosen for each build,
-so a new layout may name others.
+so a new layout may name others, and route-13 names other registers than route-11.
 
 .. list-table::
    :header-rows: 1
@@ -462,9 +583,9 @@ Scan
 
 There are eight chains, stitched after global placement and ordered again by clock leaf after the clock tree.
 Chains 0 to 6 hold ``clk`` flops (1,089 to 1,092 each) and chain 7 the ``pclk`` flops (422). No chain mixes the
-clocks, and the two reset synchronizers stay off the chains (route-11, ``build/jerez_bis/scan_chains.txt``). A
-shift through every chain passed in the project's simulation of the route-11 netlist, with no mismatch over 9,683
-bits (``scripts/scan_shift.sh``).
+clocks, and the two reset synchronizers and the 102 spare flops stay off the chains (route-13,
+``build/jerez_bis/scan_chains.txt`` and the floorplan check). A shift through every chain passed in the project's
+simulation of the route-13 netlist, with no mismatch over 9,683 bits (``scripts/scan_shift.sh``).
 
 .. list-table::
    :header-rows: 1
@@ -486,8 +607,9 @@ bits (``scripts/scan_shift.sh``).
 Power
 =====
 
-Power is at TT with bench activity. Cell figures come from the power script on the routed netlist. The macros have
-typical-only Liberty, so every figure that includes them is an estimate.
+Power is at TT with bench activity. Cell figures come from the power script on the routed netlist, which takes a
+steady-state window of each run (5,276 to 7,276 ns at full load on route-13). The macros have typical-only Liberty,
+so every figure that includes them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -499,26 +621,28 @@ typical-only Liberty, so every figure that includes them is an estimate.
      - Total (estimate)
      - run
    * - full (``+test=workload``)
-     - 33.99 mW
+     - 34.00 mW
      - 14.13 mW
-     - 48.12 mW
-     - route-11, ``scripts/power.tcl``
+     - 48.13 mW
+     - route-13, ``scripts/power.tcl``
    * - partial (``+test=partial``)
-     - 20.00 mW
+     - 19.98 mW
      - 9.61 mW
-     - 29.61 mW
-     - route-11, ``scripts/power.tcl``
+     - 29.59 mW
+     - route-13, ``scripts/power.tcl``
    * - idle (``+test=idle``)
-     - 1.58 mW
+     - 1.56 mW
      - 0.90 mW
-     - 2.48 mW
-     - route-11, ``scripts/power.tcl``
+     - 2.47 mW
+     - route-13, ``scripts/power.tcl``
 
-Idle is 4.6% of full load in the cells, within its 15% limit, and partial load 58.8%, within its 60% limit.
-Sign-off's own figure for the workload run, macros included, is 34.37 mW (estimate), of which 21.21 mW is the macros
-and 0.98 mW leakage (route-11, sign-off). The SRAM clocks are gated, so each SRAM draws 0.13 mW at idle, against
-4.36 mW on average in release 1.0.1. Coefficient bank 0 is not accessed in the workload run, so its full-load figure
-is its idle figure.
+Idle is 4.6% of full load in the cells, within its 15% limit, and partial load 58.8%, within its 60% limit. The
+spare cells draw 0.0012 mW of leakage at each load (route-13, ``scripts/power.tcl``). Sign-off's own figure for the
+workload run's steady state at full load (5,300 to 7,450 ns), macros included, is 62.40 mW (estimate), of which
+29.18 mW is the macros and 0.97 mW leakage (route-13, sign-off). Release 1.1's sign-off figure of 34.37 mW (route-11)
+covered the whole run and is not comparable. The SRAM clocks are gated, so each SRAM draws 0.13 mW at idle (route-13),
+against 4.36 mW on average in release 1.0.1 (route-7). Coefficient bank 0 is not accessed in the workload run, so
+its full-load figure is its idle figure.
 
 Timing views
 ============
@@ -545,32 +669,32 @@ figures are what the top's own 5% derate covers on those arcs.
      - Clock to output, ``clk`` and ``pclk``
      - run
    * - SS
-     - up to 35.5 ps
-     - up to 43.4 ps
-     - up to 32.5 and 26.1 ps
-     - route-11, check_views
+     - up to 39.1 ps
+     - up to 44.3 ps
+     - up to 31.3 and 26.8 ps
+     - route-13, check_views
    * - TT
-     - up to 24.0 ps
-     - up to 31.4 ps
-     - up to 23.6 and 18.7 ps
-     - route-11, check_views
+     - up to 27.8 ps
+     - up to 32.0 ps
+     - up to 22.9 and 19.2 ps
+     - route-13, check_views
    * - FF
-     - up to 19.2 ps
-     - up to 24.6 ps
-     - up to 18.5 and 14.5 ps
-     - route-11, check_views
+     - up to 19.4 ps
+     - up to 26.0 ps
+     - up to 18.1 and 14.9 ps
+     - route-13, check_views
 
 The check compares each view with STA on the routed database at its corner, with the derates set aside as the tool
 does. It covers the insertion of both clocks, the setup and hold of 11 inputs (``in_valid``, ``in_data[0]``,
 ``in_data[23]``, ``out0_ready``, ``out1_ready``, ``apb_sel``, ``apb_write``, ``apb_addr[2]``, ``apb_wdata[31]``,
 ``scan_in[0]``, ``scan_in[7]``) for rising and falling data, and the clock-to-output of 9 outputs at their load. A
-figure passes within 2 ps or 0.5%, whichever is larger. On route-11 all 66 figures passed at each corner, and the
-largest difference was 0.30 ps.
+figure passes within 2 ps or 0.5%, whichever is larger. On route-13 all 66 figures passed at each corner, and the
+largest difference was 0.55 ps (``in_ready`` clock to output at SS).
 
 The views are of functional mode only. The LEF abstract is checked against the routed DEF by
 ``scripts/check_lef.py`` for the outline, every pin's name, direction, layer, shape and edge, the supply pins, the
-obstructions and the keep-out, which holds no cell, wire or via on M1 to M7 in the layout. On route-11 it passed
-with no failure, over 272,192 cells and 2,216,170 wire and via shapes.
+obstructions and the keep-out, which holds no cell, wire or via on M1 to M7 in the layout. On route-13 it passed
+with no failure, over 268,526 cells and 2,241,121 wire and via shapes.
 
 Not checked
 ===========
@@ -580,10 +704,14 @@ Not checked
 * The drop with the top's real supply feed. Sign-off holds every M9 pin shape at the ideal supply.
 * The macros' timing and power beyond their typical-only Liberty, which the block derates by 10% at every corner.
 * The GDS against the LEF. The LEF is compared with the DEF that the GDS is streamed from.
-* Route-11's worst hold path at FF is +6.4 ps (``lane3.product[3][27]`` to ``lane3.product_im[28]``), its worst
-  output hold +45.2 ps (``apb.apb_rdata[12]`` to ``scan_out[7]``), and its worst setup path +14.6 ps at SS from
-  ``out1_ready`` to a word clock gate in ``output1``. Flat timing at the top reads hold inside a block 4 to 6 ps worse
-  than the block alone, so the FF hold margin is about what it takes, not more.
+* Route-13's worst hold path at FF is +6.4 ps (``fft.bin_data[6]`` to the data pin ``wdata_in[38]`` of
+  ``spectrum.bank1.macro``), its worst output hold +41.4 ps at FF (``output0.out_data[0]`` to ``out0_data[0]``), and
+  its worst setup path +25.9 ps at SS from ``out1_ready`` to a word clock gate in ``output1`` (route-13, sign-off).
+  The worst hold path ends at an SRAM pin, whose timing is an estimate. Flat timing at the top reads hold inside a
+  block 4 to 6 ps worse than the block alone, so the FF hold margin is about what it takes, not more.
+* The spare cells in use. They are simulated only as they are built, tied and unread, and no taken spare has been
+  simulated or timed.
+* The metal-only change of release 1.3, which is not made.
 * The clock edges that an SRAM sees during a core reset, beyond the project's RTL simulation. A bank's gates can pass
   up to two edges after ``rst_n`` falls, each of them either an access already issued or an edge with the port
   disabled, while the input ring's gates stay open. ``scripts/reset_edges.sh`` counted at most two a bank over nine
