@@ -9,14 +9,14 @@ for the owner of the level above, and goes with the hand-off package that ``make
 
 Every figure names the run it comes from in the column "run" or beside it. The figures of release 1.2 come from
 route-13, from its sign-off run and the project's scripts after it, and from the hand-off checks on that database.
-Route-13 is the routed trial of the release 1.2 flow. It was built from the stage inputs of commit 54bd434 with
-``make grt``, ``make route`` and ``make all``, and its sign-off run passed. Its LEF abstract and its three timing
-views are byte for byte the views committed in the repository. Figures of release 1.1 name route-11, the layout of
-release 1.1 (tag release-1.1), and figures of release 1.0.1 name route-7 or route-8, which repeats route-7's
-figures.
-
-**To be added:** route-14, a fresh build of the same stage inputs in one pass, and whether its views and figures
-equal route-13's.
+Route-13 is the routed trial of the release 1.2 flow, built from the stage inputs of commit 54bd434. Route-14 is
+``make signoff`` in one pass on a fresh clone of commit 3746390, which holds route-13's views, base-layer digest and
+record, with an empty build folder. It ended SIGNOFF PASS with ``rebuilt`` and ``record`` passing, its LEF abstract
+and three timing views are byte for byte route-13's, its base-layer digest equals route-13's, and its clock report,
+power figures, spare report, LEF check and view checks are equal to route-13's. Route-14 is the layout of release 1.2
+(tag release-1.2). The commits after 3746390 add documents only, which no stage reads. Figures of release 1.1 name
+route-11, the layout of release 1.1 (tag release-1.1), and figures of release 1.0.1 name route-7 or route-8, which
+repeats route-7's figures.
 
 Changes from release 1.1
 ========================
