@@ -4,7 +4,9 @@ Release 1.2: spare cells
 Release 1.2 keeps the function, RTL, outline, pins, constraints and targets of release 1.1 and adds spare cells, so
 that a later functional or timing change can be made in the metal and via layers alone. The plan is in the design
 plan (Spare cells), and its review findings S1 to S8 and E1 to E8 are in the design review. Route-13 is the routed
-trial of the new flow, and its views, base-layer digest and record are committed.
+trial of the new flow, and its views, base-layer digest and record are committed (commit 3746390). Route-14, a fresh
+one-pass build of that commit, reproduced them, and release 1.2 is commit d07c6a9 (tag release-1.2) with route-14's
+layout. This record, the runs table row and the README's update are committed after the tag.
 
 Spares
 ------
@@ -35,9 +37,10 @@ the islands 6 um off each macro's pin side (54 islands became 51) and made the s
 Route-13
 --------
 
-Route-13 is a clone of commit 54bd434 (with the later document and picture commits, which no stage reads but for the
-placement picture, whose database came out the same) built with ``make grt`` (8 threads, 07:08 to 07:23 UTC),
-judged there, then ``make route`` (twelve threads, 07:24 to 08:20) and ``make all`` (to 08:26).
+Route-13 is a clone of commit 54bd434 built with ``make grt`` (8 threads, 07:08 to 07:23 UTC),
+judged there, then ``make route`` (twelve threads, 07:24 to 08:20) and ``make all`` (to 08:26). The detailed placement stage ran twice more on this build after the picture script
+changed (once by mistake from another checkout), and the tree stage's input stamp, which sums ``6_detail.odb``, did
+not change, so that database came out the same.
 
 At placement the spares added 0.8 points of utilization overall, and the densest regions stayed under the 65% bar
 (detailed placement, ``scripts/region_util.tcl``).
@@ -241,3 +244,57 @@ unpowered, a read and a crossed spare input, a taken spare wired otherwise than 
 (``tests/spare_report_test.sh``, 13 cases), and the base-layer comparison on a moved base-layer shape, a moved metal
 shape not allowed and a changed instance line (``tests/base_digest_test.sh``). The first two run in CI on the placed
 database.
+
+Route-14, the fresh build
+-------------------------
+
+Route-14 is ``make signoff`` in one pass on a fresh clone of commit 3746390 in the work folder, with ``build/`` a
+link to an empty cache folder. It started at 08:42 UTC and ended at 10:32 (1 h 50 min, detailed routing 55 min on
+twelve threads). Its placed, tree and global-route databases list the same instances and nets in the same order as
+route-13's (``scripts/db_compare.tcl`` with ``ORDER=1``), global route inserted the same 1,053 and 112 hold buffers,
+and detailed routing went through the same 13,836, 1,611, 955, 35, 15, 10 and 10 markers to none. The sign-off run in
+``make signoff`` ended::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    ...
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS jerez_bis: 31 passed; not applicable: frozen, antenna, levels
+
+``rebuilt`` found its LEF and three Liberty views equal to route-13's committed ones, and ``record`` its figures equal
+to route-13's record. Every project script passed, and the base-layer comparison found the digest equal to the
+committed one, layer by layer and instance by instance (``BASE COMPARE PASS``). Its clock report, power figures,
+spare report, LEF check and view checks are equal to route-13's.
+
+The release commit d07c6a9 adds the integration notes' account of route-14 to 3746390 and the record commit after
+it, none of which a stage reads. In the build clone moved to d07c6a9 all 20 stage stamps matched, ``make handoff``
+copied only the new note, and the package's ``integration.rst`` equals the committed one.
+
+The release run
+---------------
+
+``signoff run signoff/jerez_bis.toml --release -j 12`` at d07c6a9, on route-14's build and with an output folder of
+its own, ran from 10:34 to 10:45 UTC and ended::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    ...
+    PASS  mutants      2 of 2 items passed, 599 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 36 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS jerez_bis: 31 passed; not applicable: frozen, antenna, levels
+
+The tag release-1.2 was set on d07c6a9 after that run. CI (``.ci/run``) on a fresh clone of the tag with an empty
+HOME then passed in 360 s.
+
+Not done
+--------
+
+The metal-only change of release 1.3 is not made, so no spare has been taken, wired, routed or simulated in use. The
+rules for a taken flop (S3, S4) and the second sign-off configuration (E2, E5, E8) are untried. The cause of route-11's
+early stop in the first global-route hold repair, which makes route-11's hold-buffer count lower than route-13's, was
+not traced.

@@ -15,22 +15,28 @@ doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 ## Status
 
-Release 1.2 adds spare cells to release 1.1, with the same function, RTL, outline, pins, constraints and targets
-(runs/20). The placement stage makes 51 islands of 18 cells (inverters, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2,
-XNOR2, two buffers, two scan flops and a tie high) on a 10 x 7 grid, each tied to its own tie cell, fixed and kept off
-the macro pin fronts: 121.2 um2, 1.59% of the standard-cell area, with every cell at most 22.3 um from an island of
-each kind. The plan is doc/plan.rst (Spare cells) and its review is in doc/design_review.rst (S1 to S8, E1 to E8).
-Sign-off now judges power and the static drop at full load, over the workload run's steady state. A base-layer
-digest of the routed block (views/base_layers, `scripts/base_digest.sh`) is committed, and `make signoff` compares
-every build with it, so that a metal-only change can be checked against the base layers of this release.
+Release 1.2 (commit d07c6a9, tag release-1.2) is the signed-off block. Its layout is route-14, `make signoff` in one
+pass on a fresh clone of commit 3746390 with an empty build folder (1 h 50 min): it ended `SIGNOFF PASS jerez_bis: 31
+passed; not applicable: frozen, antenna, levels`, with `rebuilt` and `record` passing against route-13's committed
+views and record, the base-layer digest reproduced exactly, every project script passed, and `make handoff` built the
+package. `signoff run signoff/jerez_bis.toml --release` at d07c6a9 on route-14's build ended SIGNOFF PASS with the same
+31 checks (runs/20). Route-14's views and figures are route-13's, the routed trial of the same stage inputs, and the
+figures below name route-13. The commits after 3746390 are documents and records, which no stage reads.
 
-Route-13, the routed trial, met every aim against release 1.1. Its views, digest and record (runs/signoff.csv) are
-committed, and `signoff run --record` on its build ended SIGNOFF PASS (29 passed; `lock` was not run in that clone).
-Release 1.2 is not tagged yet: the fresh one-pass `make signoff` of commit 3746390 (route-14), which must reproduce
-route-13's views, record and digest, and the release run are still to come. Until then release 1.1 (commit 2ee5404,
-tag release-1.1, route-11, runs/18) is the signed-off block.
+Release 1.2 adds spare cells to release 1.1, with the same function, RTL, outline, pins, constraints and targets.
+The placement stage makes 51 islands of 18 cells (inverters, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, two
+buffers, two scan flops and a tie high) on a 10 x 7 grid, each tied to its own tie cell, fixed and kept off the macro
+pin fronts: 121.2 um2, 1.59% of the standard-cell area, with every cell at most 22.3 um from an island of each kind.
+The plan is doc/plan.rst (Spare cells) and its review is in doc/design_review.rst (S1 to S8, E1 to E8). Sign-off now
+judges power and the static drop at full load, over the workload run's steady state. A base-layer digest of the
+routed block (views/base_layers, `scripts/base_digest.sh`) is committed, and `make signoff` compares every build with
+it, so that a metal-only change can be checked against the base layers of this release. Every aim against release
+1.1 is met (runs/20): cell power at TT within 0.8% at each load, the spares leaking 0.0012 mW, partial load 58.8%,
+clk at SS 475.6 ps at the latest sink with 53.6 ps of skew over the registers, 1,715 hold buffers after the tree,
+setup +25.9 ps and hold +6.4 ps at FF, and the LEF byte for byte release 1.1's. The mean clk arrival at the registers
+moved by -8.9 ps at SS, so a top should be balanced again to the 1.2 views (doc/integration.rst).
 
-Release 1.1 is a power and area recovery of release 1.0.1 with the same function, outline, pins, constraints and
+Release 1.1 (commit 2ee5404, route-11, runs/18), now replaced, is a power and area recovery of release 1.0.1 with the same function, outline, pins, constraints and
 targets (runs/17, runs/18). Each SRAM port has a clock gate in its wrapper, the clock tree stage sizes its gates by
 load, removes the builder's excess padding and clocks the SRAMs 40 ps ahead of the registers, and each scan chain is
 ordered again by clock leaf after the tree. Against route-7 (release 1.0.1's figures) the clk tree at SS reaches
@@ -73,7 +79,8 @@ Closed:
   846 s at commit bcaa798, 801 s at c6c2ddf, 912 s at fe2f060, 813 s at f62e7f2, 981 s at 3f986d2, 513 s at 1805b31
   (on the newly laid machine) 462 s at b25abcf (release 1.0.1), 400 s at ea7b5cf (the release 1.1 candidate, with
   the new RTL and flow), 410 s at 2ee5404 (release 1.1), 443 s at 33e4fb5 (after the merged nearest-point
-  search) and 443 s at 3746390 (the release 1.2 candidate, with the spares).
+  search) 443 s at 3746390 (the release 1.2 candidate, with the spares) and 360 s at
+  d07c6a9 (release 1.2).
 
 Open:
 - The metal-only change of release 1.3 (symmetric output saturation on the spares) is not made. The spare plan's
