@@ -170,6 +170,7 @@ ci:
 	.ci/run
 
 include flow/handoff.mk
+include eco/eco1.mk
 
 clean:
 	rm -rf $(BUILD)
