@@ -83,7 +83,11 @@ Closed:
   d07c6a9 (release 1.2).
 
 Open:
-- The metal-only change of release 1.3 (symmetric output saturation on the spares) is not made. The spare plan's
+- The metal-only change of release 1.3 (symmetric output saturation on the spares) is begun only: `eco/eco1.patch`
+  changes the lane sum's saturation, the model, the SV reference, one case word and adds a `+test=saturation` bench
+  run, and `make eco1-source` writes the patched copy. The patched copy passed all 13 bench runs and release 1.2's RTL
+  failed the new run, in Verilator runs outside `signoff` (eco/eco1_cases.rst). No ECO configuration, netlist patch,
+  routing or sign-off exists yet, and doc/plan.rst still gives release 1.2's saturation. The spare plan's
   rules for a taken flop (a leaf with room for its load, a flop that feeds a clock gate's enable clocked from that
   gate's CLK net) are written but untried, and the spares are not simulated in use, only tied.
 - Route-13 has 2,880 hold buffers against release 1.1's 1,637. The tree stage inserted 1,715 (aim at most 2,000),
@@ -159,6 +163,7 @@ platform in `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | every stage from a clean checkout, the hand-off views, then `signoff run signoff/jerez_bis.toml`, the project's own scripts and `make handoff`; each check runs even after one fails, and the target fails at the end if any did |
 | `make handoff` | the hand-off package and its two checks, after `make signoff` |
 | `make digest` | the base-layer digest of the routed block in `build/jerez_bis/base_layers` (`make signoff` compares it with `views/base_layers`) |
+| `make eco1-source` | the patched copy of the sources for ECO 1 (release 1.3) in `build/jerez_bis/eco1/src` |
 | `make picture` | the routed pictures with the spare islands highlighted, with and without the wires |
 | `python3 model/jerez_model.py --selftest` | the reference model against numpy |
 | `python3 model/jerez_model.py --cases tests/cases` | writes the vector cases again |
