@@ -12,7 +12,7 @@ SETUP := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
 .PHONY: all synth floorplan pdn place repair detail cts grt route eco final gds views signoff early floorplan-check ci stats \
-	power picture digest clean FORCE
+	power picture digest handoff eco1-checks clean
 
 all: gds views
 
@@ -45,12 +45,6 @@ INPUTS_route = flow/detail_route.tcl $(SETUP) $(BUILD)/8_grt.odb
 INPUTS_eco = flow/eco.tcl flow/eco_apply.tcl $(SETUP) $(BUILD)/9_route.odb
 INPUTS_final = flow/final.tcl $(SETUP) $(BUILD)/9_eco.odb
 INPUTS_gds = flow/gds.py $(BUILD)/10_final.def
-INPUTS_views = flow/views.tcl $(SETUP) $(FINAL) $(BUILD)/10_final.spef
-
-$(BUILD)/stamps/%.sha: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The previous stage is built before its output is summed.
 $(BUILD)/stamps/floorplan.sha: | $(BUILD)/1_synth.v
@@ -64,7 +58,6 @@ $(BUILD)/stamps/route.sha: | $(BUILD)/8_grt.odb
 $(BUILD)/stamps/eco.sha: | $(BUILD)/9_route.odb
 $(BUILD)/stamps/final.sha: | $(BUILD)/9_eco.odb
 $(BUILD)/stamps/gds.sha: | $(FINAL)
-$(BUILD)/stamps/views.sha: | $(FINAL)
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
@@ -111,12 +104,6 @@ $(BUILD)/jerez_bis.gds: $(BUILD)/stamps/gds.sha
 	klayout -zz -r flow/gds.py -rd def=$(BUILD)/10_final.def -rd gds=$@ -rd top=jerez_bis \
 		> $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
 
-# Hand-off views
-# Each corner's timing view is written in a session of its own. The typical one also writes the LEF, netlist,
-# SPEF and SDC.
-$(BUILD)/views/jerez_bis_%.lib: $(BUILD)/stamps/views.sha
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
-
 # Checks
 # The early run holds the placed design's constraints and taps to the limits.
 early: $(BUILD)/4_place.odb
@@ -143,28 +130,48 @@ picture: $(FINAL)
 	QT_QPA_PLATFORM=offscreen DB=$(FINAL) PICTURE=$(BUILD)/reports/spares.png PICTURE_CELLS=1 \
 		openroad -gui -no_init -exit scripts/picture.tcl
 
-# Sign-off runs the command and then our own checks on the final database. Every check runs even when one
-# before it fails; the target fails at the end if any of them did, and names them.
-# The floorplan check reads the placed database, since fill in the final one counts as placed area.
-OWN_CHECKS = \
+# Sign-off
+# Release 1.3 is release 1.2's base with ECO 1. The base is built and judged by its own configuration, with the
+# floorplan check on its placed database and its digest against release 1.2's. The ECO build is judged by the ECO's
+# configuration and every project script runs on the ECO'd layout. Every check runs even when one before it fails;
+# the target fails at the end if any of them did, and names them.
+BASE_CHECKS = \
 	"$(OPENROAD) scripts/check_floorplan.tcl" \
-	"CLOCK_INPUT=$(FINAL) $(OPENROAD) scripts/clock_report.tcl" \
-	"scripts/scan_shift.sh $(FINAL)" \
-	"scripts/reset_xcheck.sh" \
-	"scripts/reset_edges.sh" \
-	"STATS_INPUT=$(FINAL) $(OPENROAD) scripts/cell_stats.tcl" \
-	"POWER_INPUT=$(FINAL) $(OPENROAD) scripts/power.tcl" \
-	"SPARE_INPUT=$(FINAL) $(OPENROAD) scripts/spare_report.tcl" \
 	"scripts/base_digest.sh $(FINAL) $(BUILD)/jerez_bis.gds $(BUILD)/base_layers && \
 		scripts/base_compare.sh views/base_layers $(BUILD)/base_layers"
-signoff: all
+ECO1_ENV = BUILD_DIR=$(ECO1) CHECK_DIR=$(ECO1)/checks
+ECO1_CHECKS = \
+	"$(ECO1_ENV) CLOCK_INPUT=$(ECO1_FINAL) $(OPENROAD) scripts/clock_report.tcl" \
+	"$(ECO1_ENV) scripts/scan_shift.sh $(ECO1_FINAL) $(BUILD)/scan_chains.txt" \
+	"$(ECO1_ENV) scripts/reset_xcheck.sh $(ECO1)/design.json" \
+	"$(ECO1_ENV) scripts/reset_edges.sh $(ECO1)/design.json" \
+	"$(ECO1_ENV) STATS_INPUT=$(ECO1_FINAL) SPARE_TAKEN=$(ECO1)/eco1_taken.txt $(OPENROAD) scripts/cell_stats.tcl" \
+	"$(ECO1_ENV) POWER_INPUT=$(ECO1_FINAL) DESIGN_JSON=$(ECO1)/design.json $(OPENROAD) scripts/power.tcl" \
+	"$(ECO1_ENV) SPARE_INPUT=$(ECO1_FINAL) SPARE_TAKEN=$(ECO1)/eco1_taken.txt $(OPENROAD) scripts/spare_report.tcl" \
+	"$(MAKE) eco1-digest" \
+	"$(MAKE) eco1-masks"
+signoff: all eco1
 	@failed=""; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(BASE_CHECKS); do \
 		echo "== $$check"; sh -c "$$check" || failed="$$failed [$$check]"; \
 	done; \
+	signoff run $(ECO1_CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff-eco1"; \
+	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
 	echo "== make handoff"; $(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
+
+# Project scripts on the ECO'd layout
+eco1-checks: eco1
+	@failed=""; \
+	for check in $(ECO1_CHECKS); do \
+		echo "== $$check"; sh -c "$$check" || failed="$$failed [$$check]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
+
+# Hand-off package of the ECO'd layout, the release 1.3 block; make package writes release 1.2's
+handoff: eco1
+	$(MAKE) -f eco/eco1_handoff.mk BUILD=$(ECO1) package
 
 ci:
 	.ci/run

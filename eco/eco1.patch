@@ -104,10 +104,22 @@ index 9bf60b4..af3a68e 100644
    endfunction
  
 diff --git a/tb/jerez_tb.sv b/tb/jerez_tb.sv
-index 033bf82..b549214 100644
+index 033bf82..ea92350 100644
 --- a/tb/jerez_tb.sv
 +++ b/tb/jerez_tb.sv
-@@ -559,6 +559,9 @@ module jerez_tb;
+@@ -1,5 +1,11 @@
+ `timescale 1ns / 1ps
+ 
++// Case folder
++// The ECO build keeps its patched cases beside its copy of the sources and names that folder here.
++`ifndef JEREZ_CASES
++`define JEREZ_CASES "tests/cases/"
++`endif
++
+ // Self-checking top-level testbench of jerez_bis
+ module jerez_tb;
+   import jerez_ref::*;
+@@ -559,6 +565,9 @@ module jerez_tb;
    endtask
  
    // Stimulus blocks
@@ -117,7 +129,7 @@ index 033bf82..b549214 100644
    function automatic void new_block(int kind);
      bit [23:0] samples[128];
      block_t re;
-@@ -592,6 +595,10 @@ module jerez_tb;
+@@ -592,6 +601,10 @@ module jerez_tb;
            i_value = random_range(-40, 40);
            q_value = random_range(-40, 40);
          end
@@ -128,7 +140,24 @@ index 033bf82..b549214 100644
          default: begin
            i_value = random_range(-2048, 2047);
            q_value = random_range(-2048, 2047);
-@@ -1499,6 +1506,68 @@ module jerez_tb;
+@@ -1053,11 +1066,11 @@ module jerez_tb;
+     case_out0 = '{default: 33'h1_0000_0000};
+     case_out1 = '{default: 33'h1_0000_0000};
+     case_coef = '{default: 192'h0};
+-    $readmemh({"tests/cases/", name, ".cfg.hex"}, case_desc);
+-    $readmemh({"tests/cases/", name, ".coef.hex"}, case_coef);
+-    $readmemh({"tests/cases/", name, ".in.hex"}, case_samples);
+-    $readmemh({"tests/cases/", name, ".out0.hex"}, case_out0);
+-    $readmemh({"tests/cases/", name, ".out1.hex"}, case_out1);
++    $readmemh({`JEREZ_CASES, name, ".cfg.hex"}, case_desc);
++    $readmemh({`JEREZ_CASES, name, ".coef.hex"}, case_coef);
++    $readmemh({`JEREZ_CASES, name, ".in.hex"}, case_samples);
++    $readmemh({`JEREZ_CASES, name, ".out0.hex"}, case_out0);
++    $readmemh({`JEREZ_CASES, name, ".out1.hex"}, case_out1);
+     case_blocks = 0;
+     while (case_blocks < 64 && !case_desc[case_blocks][40]) case_blocks++;
+     case_words[0] = 0;
+@@ -1499,6 +1512,68 @@ module jerez_tb;
      end_phase(1'b0);
    endtask
  
@@ -197,7 +226,16 @@ index 033bf82..b549214 100644
    // Python vectors straight through the design, one descriptor per block
    task automatic test_fullscale();
      string names[3];
-@@ -1706,6 +1775,7 @@ module jerez_tb;
+@@ -1702,10 +1777,15 @@ module jerez_tb;
+       "core_reset": test_core_reset();
+       "apb_reset": test_apb_reset();
+       "retune": test_retune();
+-      "extremes": test_extremes();
++      // The saturation edges run inside the extremes run, since sign-off allows twelve runs.
++      "extremes": begin
++        test_extremes();
++        test_saturation();
++      end
        "fullscale": test_fullscale();
        "random": test_random();
        "flow": test_flow();

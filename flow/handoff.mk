@@ -1,4 +1,6 @@
-# Hand-off package for the top level, in $(BUILD)/handoff (included by the Makefile)
+# Hand-off views and package for the top level, in $(BUILD)/views and $(BUILD)/handoff
+# The Makefile includes it for the base, and eco/eco1_handoff.mk for the ECO build. Both define BUILD, FINAL, SETUP
+# and OPENROAD.
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF
@@ -9,9 +11,9 @@ VIEW_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/jerez_bis_$(corne
 HANDOFF_CHECKS = $(BUILD)/reports/handoff_lef.rpt \
 	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/reports/handoff_views_$(corner).rpt)
 
-.PHONY: handoff
+.PHONY: package FORCE
 
-handoff: $(HANDOFF_CHECKS) \
+package: $(HANDOFF_CHECKS) \
 	$(HANDOFF)/jerez_bis.gds $(HANDOFF)/jerez_bis.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/jerez_bis_$(corner).lib) \
 	$(HANDOFF)/jerez_bis.v $(HANDOFF)/jerez_bis.spef \
@@ -19,6 +21,16 @@ handoff: $(HANDOFF_CHECKS) \
 	$(HANDOFF)/jerez_bis_power.txt $(HANDOFF)/integration.rst
 
 # Input stamps
+# A stamp holds the checksums of a stage's inputs and is rewritten only when one of them changes, so a stage
+# reruns on new content and never on a new date alone.
+$(BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS_views = flow/views.tcl $(SETUP) $(FINAL) $(BUILD)/10_final.spef
+$(BUILD)/stamps/views.sha: | $(FINAL)
+
 # The views are written from the hand-off constraints, so they are written again when those change. The view
 # sessions and the checks read files that the typical session writes beside its Liberty.
 INPUTS_handoff_sdc = flow/handoff_sdc.tcl constraints/handoff_func.sdc.in constraints/handoff_shift.sdc.in \
@@ -43,6 +55,13 @@ $(BUILD)/stamps/handoff_views_FF.sha: | $(BUILD)/views/jerez_bis_FF.lib
 
 INPUTS_handoff_power = $(SIGNOFF_REPORT) $(POWER_REPORT) $(FINAL)
 $(BUILD)/stamps/handoff_power.sha: | $(FINAL)
+
+# Views
+# Each corner's timing view is written in a session of its own. The typical one also writes the LEF, netlist,
+# SPEF and SDC.
+$(BUILD)/views/jerez_bis_%.lib: $(BUILD)/stamps/views.sha
+	@mkdir -p $(BUILD)/logs
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
 
 # Checks
 # A check that fails leaves no report behind, so the next make runs it again.

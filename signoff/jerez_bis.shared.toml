@@ -100,12 +100,15 @@ reason = "registers are word-addressed, so the byte address bits are ignored; th
 
 # Faults of our own
 # A one-cycle stall per block at the input must fail the rate in both loaded runs.
+# The ECO's bench reads a patched copy of the sources, so the copy is written again after the fault's patch.
 [[fault]]
 name = "slow_block_workload"
 patch = "tests/faults/slow_block.patch"
+build = "make eco1-source"
 fails = "bench:run/test=workload"
 
 [[fault]]
 name = "slow_block_partial"
 patch = "tests/faults/slow_block.patch"
+build = "make eco1-source"
 fails = "bench:run/test=partial"
