@@ -1,5 +1,6 @@
 # Jerez-BIS build from RTL to GDS and hand-off views, sign-off and CI
 
+SHELL := /bin/bash
 NUM_THREADS ?= 4
 BUILD ?= build/jerez_bis
 CONFIG := signoff/jerez_bis.toml

@@ -72,13 +72,26 @@ $(ECO1)/11_edit.odb: $(BUILD)/stamps/eco1_edit.sha
 	ECO_STAGE=edit BUILD_DIR=$(BUILD) openroad -python -no_init -exit eco/eco1_layout.py \
 		> $(ECO1)/logs/11_edit.log 2>&1 || (tail -20 $(ECO1)/logs/11_edit.log; exit 1)
 
+# A session that finds an ECO corner too close to a held shape exits with 3, and the next one holds that shape grown.
+ECO1_ROUTE_SESSIONS ?= 5
 $(ECO1)/12_eco.odb: $(BUILD)/stamps/eco1_route.sha
-	ECO_STAGE=route BUILD_DIR=$(BUILD) NUM_THREADS=$(ECO1_THREADS) openroad -python -no_init -exit eco/eco1_layout.py \
-		> $(ECO1)/logs/12_route.log 2>&1 || (grep -v 'memory leak' $(ECO1)/logs/12_route.log | tail -20; exit 1)
+	@rm -f $@ $(ECO1)/eco1_grown.txt $(ECO1)/logs/12_route.log
+	@for session in $$(seq 1 $(ECO1_ROUTE_SESSIONS)); do \
+		echo "ECO 1 routing session $$session"; \
+		ECO_STAGE=route BUILD_DIR=$(BUILD) NUM_THREADS=$(ECO1_THREADS) openroad -python -no_init -exit \
+			eco/eco1_layout.py >> $(ECO1)/logs/12_route.log 2>&1; status=$$?; \
+		[ $$status -eq 3 ] || break; \
+	done; \
+	grep -v 'memory leak' $(ECO1)/logs/12_route.log | grep '^ECO 1' | grep -v 'set_\|global_route\|detailed_route'; \
+	[ $$status -eq 0 ] && [ -f $@ ]
 
+# The final DEF's ECO wiring is held against every other net once more for corner spacing.
 $(ECO1_FINAL): $(BUILD)/stamps/eco1_final.sha
 	BUILD_DIR=$(ECO1) $(OPENROAD) eco/eco1_final.tcl > $(ECO1)/logs/13_final.log 2>&1 \
-		|| (tail -20 $(ECO1)/logs/13_final.log; exit 1)
+		|| (rm -f $@; tail -20 $(ECO1)/logs/13_final.log; exit 1)
+	ECO_STAGE=check ECO_DEF=$(ECO1)/10_final.def BUILD_DIR=$(BUILD) openroad -python -no_init -exit eco/eco1_layout.py \
+		2>&1 | grep 'ECO 1' > $(ECO1)/reports/13_corners.txt; status=$${PIPESTATUS[0]}; cat $(ECO1)/reports/13_corners.txt; \
+		[ $$status -eq 0 ] || (rm -f $@; exit 1)
 
 $(ECO1)/jerez_bis.gds: $(BUILD)/stamps/eco1_gds.sha
 	klayout -zz -r flow/gds.py -rd def=$(ECO1)/10_final.def -rd gds=$@ -rd top=jerez_bis \

@@ -316,12 +316,13 @@ def edit():
 
     os.makedirs(os.path.join(ECO, "reports"), exist_ok=True)
     with open(os.path.join(ECO, "eco1_taken.txt"), "w") as out:
-        out.write("# Spares taken by ECO 1, written by eco/eco1_layout.py: INSTANCE PIN=NET for every signal pin\n")
+        out.write("# Spares taken by ECO 1, written by eco/eco1_layout.py: INSTANCE PIN=NET for every signal pin,\n")
+        out.write("# with net names as the database holds them\n")
         for spare in taken:
             pins = []
             for iterm in signal_iterms(spare):
                 net = iterm.getNet()
-                pins.append(f"{iterm.getMTerm().getName()}={plain(net.getName()) if net else 'none'}")
+                pins.append(f"{iterm.getMTerm().getName()}={net.getName() if net else 'none'}")
             out.write(f"{spare.getName()} {' '.join(pins)}\n")
     with open(os.path.join(ECO, "eco1_nets.txt"), "w") as out:
         for name in sorted(eco_nets):
@@ -504,6 +505,95 @@ def encode_paths(net, tech, block, paths):
     encoder.end()
 
 
+# Corner spacing
+# The router keeps the plain spacing from special wiring but not the convex corner-to-corner spacing of the kit
+# (20 nm on M2 and M3 against 18 nm, 40 nm on M4 to M7 where both gaps are under the CORNERONLY reach). A first routing
+# left seven M3 corners of about 18 nm between ECO and held wires. So after each routing the ECO's shapes are held
+# against the held ones; for each corner that is too close, the held shape is held grown by CORNER_MARGIN in a new
+# scratch session, which routes the ECO nets again. Growing every held shape would close the tracks beside it. A
+# second routing in the same session did not see the grown shapes.
+CORNER_RULES = {"M2": (20, None), "M3": (20, None), "M4": (40, 48), "M5": (40, 48), "M6": (40, 48), "M7": (40, 75)}
+CORNER_MARGIN = 3
+GRID = 1000
+
+
+def net_boxes(tech, block, rule, paths):
+    """Shapes of a net on the corner-rule layers: (layer name, x1, y1, x2, y2), via enclosures included."""
+    boxes = []
+    for tokens in paths:
+        rects, vias = path_shapes(tech, block, rule, tokens)
+        for layer, x1, y1, x2, y2 in rects:
+            if layer.getName() in CORNER_RULES:
+                boxes.append((layer.getName(), x1, y1, x2, y2))
+        for via, x, y in vias:
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() in CORNER_RULES:
+                    boxes.append((layer.getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    return boxes
+
+
+def covered(boxes, layer, x, y):
+    return any(b[0] == layer and b[1] < x < b[3] and b[2] < y < b[4] for b in boxes)
+
+
+def convex(boxes, box, sx, sy):
+    """Whether the corner of box towards (sx, sy) is a convex corner of the net's merged shape on its layer."""
+    layer, x1, y1, x2, y2 = box
+    cx = x2 if sx > 0 else x1
+    cy = y2 if sy > 0 else y1
+    return not (covered(boxes, layer, cx + sx, cy - sy) or covered(boxes, layer, cx - sx, cy + sy) or
+                covered(boxes, layer, cx + sx, cy + sy))
+
+
+def index_boxes(held):
+    grid = {}
+    for name, boxes in held.items():
+        for box in boxes:
+            layer, x1, y1, x2, y2 = box
+            for gx in range(x1 // GRID, x2 // GRID + 1):
+                for gy in range(y1 // GRID, y2 // GRID + 1):
+                    grid.setdefault((layer, gx, gy), []).append((name, box))
+    return grid
+
+
+def corner_misses(eco, held, grid):
+    """Pairs (ECO net, held net, held box, distance) whose facing convex corners are too close."""
+    misses = []
+    for name, boxes in sorted(eco.items()):
+        for box in boxes:
+            layer, x1, y1, x2, y2 = box
+            spacing, reach = CORNER_RULES[layer]
+            seen = set()
+            for gx in range((x1 - spacing) // GRID, (x2 + spacing) // GRID + 1):
+                for gy in range((y1 - spacing) // GRID, (y2 + spacing) // GRID + 1):
+                    for other, hbox in grid.get((layer, gx, gy), []):
+                        if (other, hbox) in seen:
+                            continue
+                        seen.add((other, hbox))
+                        _, hx1, hy1, hx2, hy2 = hbox
+                        if hx1 >= x2:
+                            gap_x, sx = hx1 - x2, 1
+                        elif x1 >= hx2:
+                            gap_x, sx = x1 - hx2, -1
+                        else:
+                            continue
+                        if hy1 >= y2:
+                            gap_y, sy = hy1 - y2, 1
+                        elif y1 >= hy2:
+                            gap_y, sy = y1 - hy2, -1
+                        else:
+                            continue
+                        if reach is not None and (gap_x >= reach or gap_y >= reach):
+                            continue
+                        distance = (gap_x * gap_x + gap_y * gap_y) ** 0.5
+                        if distance >= spacing:
+                            continue
+                        if convex(boxes, box, sx, sy) and convex(held[other], hbox, -sx, -sy):
+                            misses.append((name, other, hbox, distance))
+    return misses
+
+
 def lef_files():
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     files = ["asap7_tech_1x_201209.lef"]
@@ -530,6 +620,14 @@ def route():
 
     # Held nets become special, with their wiring as special shapes.
     held = 0
+    held_boxes = {}
+    grown = {}
+    grown_file = os.path.join(ECO, "eco1_grown.txt")
+    if os.path.exists(grown_file):
+        with open(grown_file) as handle:
+            for line in handle:
+                name, layer_name, *box = line.split()
+                grown.setdefault(name, []).append((layer_name, *[int(value) for value in box]))
     routing = def_nets(edit_def)
     for net in block.getNets():
         name = plain(net.getName())
@@ -558,6 +656,10 @@ def route():
             odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
         for via, x, y in vias:
             odb.dbSBox_create(swire, via, x, y, "NONE")
+        held_boxes[name] = net_boxes(db_tech, block, rule, paths)
+        for layer_name, x1, y1, x2, y2 in grown.get(name, []):
+            odb.dbSBox_create(swire, db_tech.findLayer(layer_name), x1 - CORNER_MARGIN, y1 - CORNER_MARGIN,
+                              x2 + CORNER_MARGIN, y2 + CORNER_MARGIN, "NONE")
         odb.dbWire.destroy(wire)
         net.setSpecial()
         held += 1
@@ -570,10 +672,12 @@ def route():
         "set_global_routing_layer_adjustment M2 0.65",
         "set_global_routing_layer_adjustment M3 0.55",
         f"global_route -verbose -congestion_report_file {ECO}/reports/12_congestion.rpt",
-        f"detailed_route -output_drc {ECO}/reports/12_route_drc.rpt -verbose 1",
     ]:
         print(f"ECO 1: {command}")
         design.evalTclString(command)
+    command = f"detailed_route -output_drc {ECO}/reports/12_route_drc.rpt -verbose 1"
+    print(f"ECO 1: {command}")
+    design.evalTclString(command)
     markers = 0
     for category in block.getMarkerCategories():
         if category.getName() != "PDN":
@@ -583,6 +687,26 @@ def route():
         fail(f"detailed route left {markers} markers")
     scratch_def = os.path.join(ECO, "12_scratch.def")
     odb.write_def(block, scratch_def)
+
+    # Corners
+    # A held shape too close to an ECO corner is listed in the grown file, and the stage exits with 3 so that the
+    # Makefile runs it again in a fresh session, where the shape is held grown.
+    routed = def_nets(scratch_def)
+    eco_boxes = {}
+    for name in eco_names:
+        rule, paths = routed.get(escaped(name), (None, []))
+        eco_boxes[name] = net_boxes(db_tech, block, rule, paths)
+    misses = corner_misses(eco_boxes, held_boxes, index_boxes(held_boxes))
+    for name, other, hbox, distance in misses:
+        print(f"ECO 1: corner {distance:.1f} nm on {hbox[0]} between {name} and {other} "
+              f"at {hbox[1] / 1000:.3f} {hbox[2] / 1000:.3f} um")
+    if misses:
+        with open(grown_file, "a") as handle:
+            for name, other, hbox, distance in misses:
+                handle.write(f"{other} {' '.join(str(value) for value in hbox)}\n")
+        print(f"ECO 1: {len(misses)} corners too close, held shapes grown for the next session")
+        sys.exit(3)
+    print("ECO 1: no corner too close")
 
     # The ECO nets' wiring goes into the edited database, which keeps every other wire as it was.
     routed = def_nets(scratch_def)
@@ -602,8 +726,39 @@ def route():
     print(f"ECO 1: wiring of {len(eco_names)} nets copied into {ECO}/12_eco.odb")
 
 
+def check():
+    """The corner check alone on a routed DEF (env ECO_DEF), the ECO's nets against all others."""
+    from openroad import Design, Tech
+
+    eco_names = set()
+    with open(os.path.join(ECO, "eco1_nets.txt")) as handle:
+        for line in handle:
+            eco_names.add(line.split("\t")[0])
+    path = os.environ["ECO_DEF"]
+    tech = Tech()
+    for lef in lef_files():
+        tech.readLef(lef)
+    design = Design(tech)
+    design.readDef(path)
+    block = design.getBlock()
+    eco_boxes = {}
+    held_boxes = {}
+    for name, (rule, paths) in def_nets(path).items():
+        boxes = net_boxes(block.getTech(), block, rule, paths)
+        (eco_boxes if plain(name) in eco_names else held_boxes)[plain(name)] = boxes
+    misses = corner_misses(eco_boxes, held_boxes, index_boxes(held_boxes))
+    for name, other, hbox, distance in misses:
+        print(f"ECO 1: corner {distance:.1f} nm on {hbox[0]} between {name} and {other} "
+              f"at {hbox[1] / 1000:.3f} {hbox[2] / 1000:.3f} um")
+    print(f"ECO 1: {len(misses)} corners too close in {path}")
+    if misses:
+        sys.exit(1)
+
+
 if STAGE == "edit":
     edit()
+elif STAGE == "check":
+    check()
 elif STAGE == "route":
     route()
 else:
