@@ -178,8 +178,8 @@ Spare cells and metal-only changes
 The spare plan (design plan, Spare cells) was read once before it was built, for the power of the spares and their
 ties, scan, the clock tree, placement density and what a metal-only change can do, with the flow run in a scratch
 build through placement and repair. S1 to S8 came from that reading. E1 to E8 came from a reading of the spare-cell
-and metal-only change jobs against the sign-off rules for ``frozen``, ``rebuilt`` and ``record``, and the rows that
-belong to the metal-only change stay open until it is made.
+and metal-only change jobs against the sign-off rules for ``frozen``, ``rebuilt`` and ``record``. E9 and E10 came
+from the routing trials of ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -213,13 +213,15 @@ belong to the metal-only change stay open until it is made.
        at FF.
      - The plan requires a leaf with room for the load (a ``BUFx12`` leaf costs about 2 ps) and timing at every
        corner on extracted parasitics, with the clock report, before a change is accepted.
-     - The first metal-only change's sign-off run and clock report. Open until then.
+     - Not exercised: ECO 1 takes no spare flop, and the clock report of the ECO'd layout (route-15) gives the
+       same clock arrivals as release 1.2. The rule stays for a change that takes one.
    * - S4
      - m
      - A spare flop that pipelines a clock gate's enable, clocked from behind that gate, stops once the gate closes,
        so the gate never opens again.
      - The plan says that such a flop is clocked from the gate's CLK net.
-     - The testbench's idle and partial-load runs on the changed netlist. Open until the first change.
+     - Not exercised: ECO 1 takes no spare flop. The idle and partial-load runs pass on the ECO'd netlist in
+       sign-off's gate simulation and in the power script (route-15).
    * - S5
      - m
      - The project's checks did not know a taken spare. ``scripts/cell_stats.tcl`` dropped every spare flop from the
@@ -228,7 +230,8 @@ belong to the metal-only change stay open until it is made.
        check reads the placed database, which a metal-only change never rewrites, so it needs no list. The change's
        sign-off configuration lists a taken flop under ``frozen.except`` for the clock tree.
      - ``scripts/cell_stats.tcl`` with a list naming one spare flop counted 8,060 flops against 8,059 on the same
-       database. The rest is open until the first change.
+       database. On the ECO'd layout the cell statistics and the spare report read ECO 1's table of 38 taken spares
+       (route-15). ECO 1 takes no flop, so ``frozen.except`` needs no entry.
    * - S6
      - m
      - With plain spare flops every state bit that a change adds is left out of scan, although putting a scan flop on
@@ -259,20 +262,26 @@ belong to the metal-only change stay open until it is made.
        and a digest of each GDS layer), written by ``scripts/base_digest.sh``. ``make signoff`` compares every build
        with it, and the metal-only change will compare its GDS with it, metal and via layers allowed.
      - ``scripts/base_compare.sh`` in ``make signoff`` on the release build; ``tests/base_digest_test.sh`` failed a
-       moved shape on a base layer, a moved metal shape unless its layer was allowed, and a changed instance line
+       moved shape on a base layer, a moved metal shape unless its layer was allowed, and a changed instance line.
+       For release 1.3 the ECO build stops before the ECO unless the rebuilt base reproduces the digest, the ECO'd
+       GDS is compared with the digest with M1 to M9 and V1 to V9 allowed, and ``scripts/mask_list.py`` lists the
+       layers that differ from the base's GDS with their area (route-15; ``tests/mask_list_test.sh`` fails a moved
+       base-layer, pin or label shape).
    * - E2
      - S
      - Incremental routing moves neighbouring wires and clock trunks next to +6.4 ps of hold and +14.6 ps of setup,
        and a metal-only change can't mend hold by threshold swaps.
      - The change routes only its own nets, every other net held as special wiring, with a goal on ``nets_rerouted``.
-     - The metal-only change's configuration and notes. Open until then.
+     - ``signoff/jerez_bis_eco1.toml`` (``frozen`` with ``nets_rerouted`` at most 81, the ECO's 75 nets and 6 tie
+       nets) on route-15, and the insertion and port skew against release 1.2 in the integration notes.
    * - E3
      - S
      - A spare report that fails on any read or untied spare fails by design once a change has taken spares.
      - The report reads a list of taken spares (``flow/spares_taken.txt``, empty in release 1.2), checks that each is
        wired as listed, and keeps failing on any other spare that is read or untied. Taken spares keep their names.
      - ``tests/spare_report_test.sh`` (a rewired spare passes when listed, fails when not, and fails when listed with
-       another net)
+       another net), and the spare report on the ECO'd layout with ECO 1's table (route-15). That report first
+       failed four pins whose nets the table wrote without the database's escapes, and the table now keeps them.
    * - E4
      - S
      - Spares made after global placement are in the placed database that the floorplan check reads in CI, and every
@@ -285,13 +294,14 @@ belong to the metal-only change stay open until it is made.
      - S
      - CI for the change would run lock, design and bench only, so the patched RTL would get neither coverage nor
        mutants.
-     - CI runs lock, design, bench, coverage and mutants on both configurations.
-     - CI at the metal-only change's release. Open until then.
+     - CI runs lock, design, bench, coverage and mutants on both configurations, each with its own output folder,
+       after ``make eco1-source``.
+     - ``.ci/run`` at the release 1.3 commit.
    * - E6
      - m
      - With the change only in a patch, the specification would still give the old behaviour.
      - The specification's row changes in place with a sentence on earlier releases.
-     - The metal-only change's release. Open until then.
+     - Design plan, Data formats (output bin) and Lane sum, at the release 1.3 commit.
    * - E7
      - m
      - Cell power was to rise by no more than the spares' leakage, less than a re-placed block moves.
@@ -304,4 +314,20 @@ belong to the metal-only change stay open until it is made.
        ``structure``, has no faults to judge, or proves its netlist against the frozen RTL.
      - The entries that every configuration shares are in ``signoff/jerez_bis.shared.toml``, which
        ``signoff/jerez_bis.toml`` includes, and a change's configuration will include it too.
-     - Sign-off runs of release 1.2 read it. The second configuration is open until the first change.
+     - Sign-off runs of release 1.2 read it, and ``signoff/jerez_bis_eco1.toml`` includes it. The faults rebuild the
+       patched copy after their patch (``build = "make eco1-source"``), so the ECO's bench sees them (route-15).
+   * - E9
+     - S
+     - The router keeps the plain spacing from special wiring but not the convex corner-to-corner spacing, so the
+       first routing of ECO 1 left seven M3 corners of 18 nm (20 nm needed) between ECO and held wires. Sign-off's
+       routing and DRC checks failed on them.
+     - The route stage holds the ECO's shapes against the held ones after each routing and, where a corner is too
+       close, routes again in a new session with that held shape grown by 3 nm. The final stage checks the final
+       DEF again and fails on any corner found.
+     - The corner check found exactly sign-off's seven corners on that routing's DEF; route-15's routing sessions
+       and sign-off ``routing`` and ``drc``
+   * - E10
+     - m
+     - A spare's output pin could be reached only across a held clock wire, and the first routing ended with a short.
+     - Such spares are listed with the reason in ``eco/eco1_blocked.txt`` and left out of the mapping.
+     - Route-15's routing (no router marker)

@@ -86,7 +86,7 @@ Number formats
      -
    * - Output bin
      - 32 bits, {Q[15:0], I[15:0]}
-     - rounded half up and saturated
+     - rounded half up and saturated to -32767 to +32767 (release 1.3 on)
 
 FFT
 ===
@@ -335,6 +335,11 @@ case. The products are summed at full precision, and the result is rounded and s
 
     S   = P0 + P1 + (other sub-band enabled for the block ? P2 + P3 : 0)
     out = saturate16((S + 1024) >>> 11)        for I and Q separately
+
+The saturation range is symmetric, -32767 to +32767, so that a block downstream can negate or conjugate any output
+word in 16 bits. A rounded sum of -32768 or below leaves as -32767 (0x8001). Release 1.2 and earlier saturate to
+-32768 to +32767, so a sum of -32768 or below leaves as 0x8000 there. Release 1.3 makes the change as ECO 1 on
+release 1.2's layout (see the section on ECO 1).
 
 When the other sub-band is disabled, lanes 2 and 3 hold their operands to save power, and the sum takes zero in their
 place because the held values belong to an earlier bin. Output bins with v outside FIRST_s to LAST_s are emitted as
@@ -883,6 +888,63 @@ for drive or delay, add a state bit and put it on a chain, and tie an input to a
 swap the threshold of any cell, add a cell beyond those left on the islands, or add a clock gate. A hold miss can
 then be fixed only with delay from spare buffers, a pair of spare inverters or a longer wire.
 
+ECO 1 (release 1.3)
+===================
+
+Release 1.3 makes the output saturation symmetric as a metal-only change on release 1.2's layout. Release 1.2's
+sources, bench and cases stay as they are, so that ``make`` builds its base again. The change to the RTL, the model,
+the SV reference, the bench and one case word is ``eco/eco1.patch``, which ``make eco1-source`` applies to a copy of
+the sources in ``build/jerez_bis/eco1/src``. The patched bench reads its cases from the copy and checks the four edges
+of the range (-32768 exactly, below it, +32767 exactly and above it) on both sub-bands, I and Q, with back-pressure,
+inside its ``extremes`` run. ``eco/eco1_cases.rst`` lists the case word that changes.
+
+Logic
+-----
+
+Only bit 0 of each output component changes. With ``n[k]`` the QN of ``lane_sum.sum_re[k]`` (or ``sum_im``),
+``in_range`` the lane sum's range flag and ``y`` the released OR4 of ``n[18:15]``, which is 1 unless
+``sum[18:15]`` are all ones::
+
+    bit0 = released bit0 | in_range & sum[19] & (y | sum[14:0] == 0)
+
+A negative sum below the range then leaves with bit 0 set (0x8001), and a sum of exactly -32768 gets bit 0 set. Every
+other value and every other bit is unchanged. The patch takes the released output bit as it stands, so the released
+logic and the output buffers keep their places, and it adds a zero detect of 15 bits, the sign and range terms and an
+OR. Each component needs 19 gates: 9 NAND2, 5 NOR2, 3 inverters, an OAI21 and an AOI21.
+
+Mapping and routing
+-------------------
+
+``eco/eco1_layout.py`` maps the gates onto spares of the nearest islands. A gate goes to the free spare nearest the
+mean place of its inputs and readers, in four passes. An AOI21, AOI22, OAI21 or OAI22 whose other inputs stay on the
+island's tie low serves as a NAND2, and with an input on the island's tie high as a NOR2. An XNOR2 with B low serves as
+an inverter. Taken spares keep their names. The stage then removes the wiring of every net that the change touches:
+the nets that gain a load, the new nets, the two output nets whose driver changes, and the island tie-low nets that
+lose loads.
+
+The router moves neighbouring wires and clock trunks whatever their wire type says, so the ECO's nets are routed in a
+scratch session read from the edited DEF, in which every other net is made special with its own shapes as special
+wiring. The router then sees them as fixed. The routed nets' wiring is copied back into the edited database, and
+every other wire stays as release 1.2 has it. A spare whose pin could only be reached across held wiring is listed in
+``eco/eco1_blocked.txt`` and left out of the mapping.
+
+The router keeps the plain spacing from special wiring but not the kit's convex corner-to-corner spacing (20 nm on M2
+and M3, against 18 nm of plain spacing). A first routing left seven M3 corners of 18 nm between ECO and held wires,
+which sign-off's routing and DRC checks both reported. After each routing the stage therefore holds the ECO's shapes
+against the held ones, grows a copy of each held shape that is too close by 3 nm in the scratch session, and routes
+the ECO net again. The final stage runs the same corner check on the final DEF and fails on any corner found. The
+check found exactly sign-off's seven corners on that first routing.
+
+Sign-off
+--------
+
+``signoff/jerez_bis_eco1.toml`` includes the locked limits and the shared entries, describes the patched copy, takes
+the patched netlist for the equivalence check, and holds the ECO'd layout to release 1.2's final database under
+``[frozen]`` with no cell added, removed, moved or resized and at most 81 nets rerouted. ``make signoff`` first checks
+the rebuilt base against release 1.2's base-layer digest and stops on any difference, then applies the ECO and runs
+both configurations and the project's scripts on the ECO'd layout. The mask list compares the ECO'd GDS with the
+base's layer by layer, and only metal and via layers may differ.
+
 Verification
 ============
 
@@ -912,7 +974,8 @@ checks it against one of these cases at the start of each run, and compares all 
    * - ``retune``
      - coefficient load and swap with new offsets in one update, commit refused while the swap is pending
    * - ``extremes``
-     - offsets 0 and 127, overlapping windows, empty and single-bin ranges
+     - offsets 0 and 127, overlapping windows, empty and single-bin ranges, and in the ECO 1 copy the four edges of
+       the symmetric output range on both sub-bands, I and Q, with back-pressure
    * - ``fullscale``
      - the model's vector cases through the design
    * - ``random``

@@ -13,3 +13,17 @@ jerez_bis,setup_slack_ns,0.025931
 jerez_bis,synth_cells,44746
 jerez_bis,timed_endpoints,34939
 jerez_bis,wire_length_um,293039
+jerez_bis_eco1,bench_block_cycles,128
+jerez_bis_eco1,cell_area_um2,7754.45
+jerez_bis_eco1,core_area_um2,20661.1
+jerez_bis_eco1,die_area_um2,21956.1
+jerez_bis_eco1,excepted_endpoints,1040
+jerez_bis_eco1,exceptions,16
+jerez_bis_eco1,hold_slack_ns,0.006483
+jerez_bis_eco1,max_delays_ns,0.909
+jerez_bis_eco1,period_ns,0.909
+jerez_bis_eco1,power_mw,62.4335
+jerez_bis_eco1,setup_slack_ns,0.025549
+jerez_bis_eco1,synth_cells,44712
+jerez_bis_eco1,timed_endpoints,34939
+jerez_bis_eco1,wire_length_um,293920
