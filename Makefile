@@ -13,7 +13,7 @@ SETUP := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
 .PHONY: all synth floorplan pdn place repair detail cts grt route eco final gds views signoff early floorplan-check ci stats \
-	power picture digest handoff eco1-checks clean
+	power picture digest handoff eco1-checks eco1-picture clean
 
 all: gds views
 
@@ -173,6 +173,11 @@ eco1-checks: eco1
 # Hand-off package of the ECO'd layout, the release 1.3 block; make package writes release 1.2's
 handoff: eco1
 	$(MAKE) -f eco/eco1_handoff.mk BUILD=$(ECO1) package
+
+# Routed picture of the ECO'd layout with the ECO's nets
+eco1-picture: $(ECO1_FINAL)
+	QT_QPA_PLATFORM=offscreen DB=$(ECO1_FINAL) NETS=$(ECO1)/eco1_nets.txt PICTURE=$(ECO1)/reports/eco1_nets.png \
+		openroad -gui -no_init -exit eco/eco1_picture.tcl
 
 ci:
 	.ci/run

@@ -118,12 +118,14 @@ $(HANDOFF)/jerez_bis_power.txt: $(BUILD)/stamps/handoff_power.sha
 define HANDOFF_POWER_SUMMARY
 import hashlib
 import json
+import os
 import re
 import sys
 
 report_path, power_path, database = sys.argv[1:4]
 report = json.load(open(report_path))
-judged = [digest for name, digest in report["inputs"].items() if name.endswith("/10_final.odb")]
+# The ECO's report also holds its frozen start, the base's final database, so the path must match in full.
+judged = [digest for name, digest in report["inputs"].items() if os.path.normpath(name) == os.path.normpath(database)]
 with open(database, "rb") as handle:
     digest = hashlib.sha256(handle.read()).hexdigest()
 if judged != [digest]:
