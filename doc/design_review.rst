@@ -266,14 +266,15 @@ from the routing trials of ECO 1.
        For release 1.3 the ECO build stops before the ECO unless the rebuilt base reproduces the digest, the ECO'd
        GDS is compared with the digest with M1 to M9 and V1 to V9 allowed, and ``scripts/mask_list.py`` lists the
        layers that differ from the base's GDS with their area (route-15; ``tests/mask_list_test.sh`` fails a moved
-       base-layer, pin or label shape).
+       base-layer, pin or label shape). A changed layer digest stopped the ECO build before its edit stage. Route-16
+       rebuilt the base from a clean checkout and reproduced the digest before the ECO.
    * - E2
      - S
      - Incremental routing moves neighbouring wires and clock trunks next to +6.4 ps of hold and +14.6 ps of setup,
        and a metal-only change can't mend hold by threshold swaps.
      - The change routes only its own nets, every other net held as special wiring, with a goal on ``nets_rerouted``.
      - ``signoff/jerez_bis_eco1.toml`` (``frozen`` with ``nets_rerouted`` at most 81, the ECO's 75 nets and 6 tie
-       nets) on route-15, and the insertion and port skew against release 1.2 in the integration notes.
+       nets) on route-15 and route-16, and the insertion and port skew against release 1.2 in the integration notes.
    * - E3
      - S
      - A spare report that fails on any read or untied spare fails by design once a change has taken spares.
@@ -296,7 +297,7 @@ from the routing trials of ECO 1.
        mutants.
      - CI runs lock, design, bench, coverage and mutants on both configurations, each with its own output folder,
        after ``make eco1-source``.
-     - ``.ci/run`` at the release 1.3 commit.
+     - ``.ci/run`` at e7b36ae and at 06f87e5 (route-16's commit), each passing in 636 s.
    * - E6
      - m
      - With the change only in a patch, the specification would still give the old behaviour.

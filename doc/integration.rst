@@ -3,20 +3,171 @@ Jerez-BIS integration
 =====================
 
 Jerez-BIS is a flat ASAP7 block with seven SRAM macros, clocked by ``clk`` at 1.1 GHz and ``pclk`` at 200 MHz.
-From release 1.2 it also carries 918 spare cells for later changes in the metal and via layers alone. This note is
-for the owner of the level above, and goes with the hand-off package that ``make handoff`` writes to
-``build/jerez_bis/handoff``.
+From release 1.2 it also carries 918 spare cells for later changes in the metal and via layers alone, and release
+1.3 takes 38 of them for ECO 1. This note is for the owner of the level above, and goes with the hand-off package that
+``make handoff`` writes.
 
-Every figure names the run it comes from in the column "run" or beside it. The figures of release 1.2 come from
-route-13, from its sign-off run and the project's scripts after it, and from the hand-off checks on that database.
-Route-13 is the routed trial of the release 1.2 flow, built from the stage inputs of commit 54bd434. Route-14 is
-``make signoff`` in one pass on a fresh clone of commit 3746390, which holds route-13's views, base-layer digest and
-record, with an empty build folder. It ended SIGNOFF PASS with ``rebuilt`` and ``record`` passing, its LEF abstract
-and three timing views are byte for byte route-13's, its base-layer digest equals route-13's, and its clock report,
-power figures, spare report, LEF check and view checks are equal to route-13's. Route-14 is the layout of release 1.2
-(tag release-1.2). The commits after 3746390 add documents only, which no stage reads. Figures of release 1.1 name
-route-11, the layout of release 1.1 (tag release-1.1), and figures of release 1.0.1 name route-7 or route-8, which
-repeats route-7's figures.
+Every figure names the run it comes from in the column "run" or beside it. Release 1.3 is release 1.2's layout with
+ECO 1, a functional change made in the metal and via layers alone, and its figures come from route-15 and route-16.
+Route-15 is the ECO built on release 1.2's layout (route-14's build) with the flow of commit 0a90cb8, from which the
+committed ECO views and record come. Route-16 is ``make signoff`` in one pass on a fresh clone of commit 06f87e5 with an
+empty build folder: it builds release 1.2's base, checks it against release 1.2's base-layer digest, applies the ECO
+and signs off both. The hand-off package that ``make handoff`` writes from release 1.3 on is the ECO'd layout's, in
+``build/jerez_bis/eco1/handoff``; ``make package`` writes release 1.2's.
+
+The figures of release 1.2 come from route-13, from its sign-off run and the project's scripts after it, and from the
+hand-off checks on that database. Route-13 is the routed trial of the release 1.2 flow, built from the stage inputs of
+commit 54bd434. Route-14 is ``make signoff`` in one pass on a fresh clone of commit 3746390, which holds route-13's
+views, base-layer digest and record, with an empty build folder. It ended SIGNOFF PASS with ``rebuilt`` and
+``record`` passing, its LEF abstract and three timing views are byte for byte route-13's, its base-layer digest equals
+route-13's, and its clock report, power figures, spare report, LEF check and view checks are equal to route-13's.
+Route-14 is the layout of release 1.2 (tag release-1.2). Figures of release 1.1 name route-11, the layout of release
+1.1 (tag release-1.1), and figures of release 1.0.1 name route-7 or route-8, which repeats route-7's figures.
+
+Changes from release 1.2
+========================
+
+Function
+--------
+
+From release 1.3 each output component (I and Q of both sub-bands) saturates to the symmetric range -32767 to
++32767. A rounded sum of -32768 or below leaves as -32767 (0x8001), where release 1.2 and earlier give -32768
+(0x8000). Rounding, positive saturation and every other value are unchanged. A top that negates or conjugates the
+block's samples no longer meets -32768. The top must simulate again with the new reference: the model, the SV
+reference and one case word changed (``eco/eco1.patch``, ``eco/eco1_cases.rst``). Word 704 of the full-scale case's
+sub-band 1 output is 0x80018001 instead of 0x80008000.
+
+Masks
+-----
+
+The ECO takes 38 spare cells and routes 81 nets. No cell is added, removed, moved, resized or swapped, so every base
+layer is release 1.2's: the ECO'd GDS reproduces release 1.2's base-layer digest with the metal and via layers
+allowed, and sign-off's ``frozen`` check finds no change on base layers, placement, clock tree, pins and outline
+(route-15, route-16). A top that holds release 1.2's masks changes these eleven (``scripts/mask_list.py``, route-15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer
+     - Changed area (um2)
+     - run
+   * - M1
+     - 19/0
+     - 0.022
+     - route-15
+   * - V1
+     - 21/0
+     - 0.093
+     - route-15
+   * - M2
+     - 20/0
+     - 3.629
+     - route-15
+   * - V2
+     - 25/0
+     - 0.332
+     - route-15
+   * - M3
+     - 30/0
+     - 12.566
+     - route-15
+   * - V3
+     - 35/0
+     - 0.126
+     - route-15
+   * - M4
+     - 40/0
+     - 3.744
+     - route-15
+   * - V4
+     - 45/0
+     - 0.049
+     - route-15
+   * - M5
+     - 50/0
+     - 3.373
+     - route-15
+   * - V5
+     - 55/0
+     - 0.027
+     - route-15
+   * - M6
+     - 60/0
+     - 9.817
+     - route-15
+
+M1 changes only in the enclosures of new V1 vias on the spares' pins and where the taken spares' tie wiring was
+removed. V0, M7, M8, M9 and their vias, and every pin and
+label shape, are release 1.2's.
+
+Clocks and port skew
+--------------------
+
+The clock tree's cells and wires are unchanged. The mean register arrival, which the top balances to, is within
+0.1 ps of release 1.2 at every corner (route-15, view checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 1.2 (ps)
+     - Release 1.3 (ps)
+     - run
+   * - ``clk``
+     - SS
+     - 438.8
+     - 438.8
+     - route-13, route-15
+   * - ``clk``
+     - TT
+     - 327.7
+     - 327.7
+     - route-13, route-15
+   * - ``clk``
+     - FF
+     - 264.0
+     - 264.0
+     - route-13, route-15
+   * - ``pclk``
+     - SS
+     - 273.7
+     - 273.7
+     - route-13, route-15
+   * - ``pclk``
+     - TT
+     - 203.4
+     - 203.5
+     - route-13, route-15
+   * - ``pclk``
+     - FF
+     - 163.3
+     - 163.3
+     - route-13, route-15
+
+A top balanced to release 1.2 stays balanced. The ``clk`` port skew at SS rose from 18.1 to 22.5 ps (limit 45.5 ps),
+because the port register ``output1.write_pointer[2]`` is clocked 4.4 ps later than in release 1.2, most likely by the
+coupling of an ECO wire to its leaf net (not traced). The ``pclk`` port skew is 30.5 ps as before (route-15 sign-off).
+
+Timing views and abstract
+-------------------------
+
+The LEF abstract is byte for byte release 1.2's. Of the 762 timing tables a corner, 180 differ at SS, 172 at TT and
+176 at FF, by at most 6.6 ps at SS, 4.6 ps at TT and 3.3 ps at FF, all on the clock to output of ``out0_data[17]``.
+The ``clk`` setup and hold tables move by at most 4.4 ps (hold of ``out1_ready`` at SS). Pin capacitances and the
+cell area are unchanged (``scripts/lib_compare.py``, route-15 against release 1.2's committed views). A release 1.2
+package must not be mixed with a release 1.3 layout.
+
+Margins
+-------
+
+Setup at SS is +25.5 ps (release 1.2: +25.9) on the same path from ``out1_ready``, hold at FF +6.5 ps (+6.4), power
+at full load 62.43 mW with the macros estimated (62.40), and the static drop 0.89% on VDD and 1.05% on VSS as before
+(route-15 sign-off; route-16's sign-off gave the same figures). The paths through the ECO keep over 228 ps of setup at SS and 70 ps of hold at FF.
+
+The sections that follow give release 1.2's figures. They hold for release 1.3 except where this section says
+otherwise, since the ECO leaves every cell, the clock tree and every other wire as they were.
 
 Changes from release 1.1
 ========================
@@ -709,9 +860,9 @@ Not checked
   its worst setup path +25.9 ps at SS from ``out1_ready`` to a word clock gate in ``output1`` (route-13, sign-off).
   The worst hold path ends at an SRAM pin, whose timing is an estimate. Flat timing at the top reads hold inside a
   block 4 to 6 ps worse than the block alone, so the FF hold margin is about what it takes, not more.
-* The spare cells in use. They are simulated only as they are built, tied and unread, and no taken spare has been
-  simulated or timed.
-* The metal-only change of release 1.3, which is not made.
+* A taken spare flop. ECO 1 takes 38 logic spares and no flop; the taken logic spares are simulated and timed in
+  sign-off's gate-level simulation and STA of the ECO'd database (route-15, route-16), but no spare flop has been
+  taken, simulated in use or timed.
 * The clock edges that an SRAM sees during a core reset, beyond the project's RTL simulation. A bank's gates can pass
   up to two edges after ``rst_n`` falls, each of them either an access already issued or an edge with the port
   disabled, while the input ring's gates stay open. ``scripts/reset_edges.sh`` counted at most two a bank over nine

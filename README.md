@@ -6,16 +6,40 @@ of the spectrum, and forms every output bin as a four-tap complex combination of
 pair in the other window. The two sub-band streams leave on 32-bit valid/ready ports, and an APB slave loads the
 offsets, enables, bin ranges and the coefficient banks. The block is one flat ASAP7 layout at 1.1 GHz (SS) with seven
 SRAM macros, about 44,700 cells at synthesis and 50,200 routed, and from release 1.2 it carries 918 spare cells in 51
-islands for metal-only changes.
+islands for metal-only changes. Release 1.3 takes 38 of them for ECO 1, which makes the output saturation symmetric.
 
 ![Routed Jerez-BIS (route-13, release 1.2), with the spare islands in yellow](runs/layout.png)
+
+![ECO 1's routed nets (green) among the spare islands (yellow), route-15](runs/eco1_nets.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review of the plan is in
 doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 ## Status
 
-Release 1.2 (commit d07c6a9, tag release-1.2) is the signed-off block. Its layout is route-14, `make signoff` in one
+Release 1.3 (ECO 1) is the layout of route-16, released at the commit that adds this line after a `--release` run on
+route-16's build; its tag, release-1.3, is set after that run ends SIGNOFF PASS (runs/21). It is release 1.2's layout with the output saturation made symmetric
+(-32767 to +32767) in the metal and via layers alone. The RTL, model, reference, bench and one case word change in
+`eco/eco1.patch`, which `make eco1-source` applies to a copy, so release 1.2's sources still build its base. The ECO
+stage maps the change onto 38 spares of six islands near the lane sum, routes only its 81 nets with every other net
+held as special wiring, and checks its corners against the held wiring (doc/plan.rst, ECO 1). On route-15, the ECO on
+route-14's base, `signoff run signoff/jerez_bis_eco1.toml --record` ended SIGNOFF PASS with 31 checks: `frozen`
+found no change on ports, base layers, pins, pin order, outline, clock tree and placement, no cell was added,
+removed, moved or resized, 81 nets were rerouted (goal at most 81), and equivalence with the patched RTL's netlist
+passed. The ECO'd GDS reproduces release 1.2's base-layer digest with the metal and via layers allowed, and eleven
+layers differ from the base, M1 to M6 and V1 to V5 (runs/21). Setup +25.5 ps, hold +6.5 ps at FF, the LEF byte for
+byte release 1.2's, the mean register arrival within 0.1 ps, the views within 6.6 ps at SS (doc/integration.rst).
+Route-16 is `make signoff` in one pass on a fresh clone of commit 06f87e5 with an empty build folder (2 h 46 min,
+detailed routing of the base 57 min on twelve threads, the same 13,836 first-iteration markers to none). It rebuilt
+release 1.2's base, whose sign-off ended `SIGNOFF PASS jerez_bis: 31 passed` with its views byte for byte release
+1.2's and the base-layer digest reproduced, applied the ECO (the same 38 spares, 81 nets and three routing sessions
+as route-15), and ended `SIGNOFF PASS jerez_bis_eco1: 32 passed; not applicable: antenna, levels`, with `rebuilt`
+(the ECO views byte for byte route-15's), `record`, `frozen` and the goals passing. Every project script on the ECO'd
+layout passed (scan shift, four-state reset, reset edges, clock report, cell statistics, power, spare report, base
+comparison, mask list) and `make handoff` wrote the ECO'd package. Its figures equal route-15's.
+
+Release 1.2 (commit d07c6a9, tag release-1.2), now the base of release 1.3, is rebuilt by every `make signoff`
+(route-16 reproduced it). It has the layout route-14, `make signoff` in one
 pass on a fresh clone of commit 3746390 with an empty build folder (1 h 50 min): it ended `SIGNOFF PASS jerez_bis: 31
 passed; not applicable: frozen, antenna, levels`, with `rebuilt` and `record` passing against route-13's committed
 views and record, the base-layer digest reproduced exactly, every project script passed, and `make handoff` built the
@@ -75,7 +99,9 @@ Closed:
 - The hand-off package (`make handoff`): the LEF leaves the keep-out open and matches the routed DEF, each corner's
   Liberty matches STA on the routed database, and the SDC's reference registers are taken from the routed block
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11). Release 1.2's LEF is release 1.1's byte for byte.
-- CI (`.ci/run`) runs coverage, the database-order check, the spare report and the two checks' tests, and passed in
+- CI (`.ci/run`) runs lock, design, bench, coverage and mutants on both configurations, the database-order check, the
+  spare report and the tests of the floorplan check, the spare report and the mask list. It passed in 636 s at
+  e7b36ae (the ECO configuration's first commit) and in 636 s at 06f87e5 (the release 1.3 candidate). Earlier, without the ECO configuration, it passed in
   846 s at commit bcaa798, 801 s at c6c2ddf, 912 s at fe2f060, 813 s at f62e7f2, 981 s at 3f986d2, 513 s at 1805b31
   (on the newly laid machine) 462 s at b25abcf (release 1.0.1), 400 s at ea7b5cf (the release 1.1 candidate, with
   the new RTL and flow), 410 s at 2ee5404 (release 1.1), 443 s at 33e4fb5 (after the merged nearest-point
@@ -83,13 +109,17 @@ Closed:
   d07c6a9 (release 1.2).
 
 Open:
-- The metal-only change of release 1.3 (symmetric output saturation on the spares) is begun only: `eco/eco1.patch`
-  changes the lane sum's saturation, the model, the SV reference, one case word and adds a `+test=saturation` bench
-  run, and `make eco1-source` writes the patched copy. The patched copy passed all 13 bench runs and release 1.2's RTL
-  failed the new run, in Verilator runs outside `signoff` (eco/eco1_cases.rst). No ECO configuration, netlist patch,
-  routing or sign-off exists yet, and doc/plan.rst still gives release 1.2's saturation. The spare plan's
-  rules for a taken flop (a leaf with room for its load, a flop that feeds a clock gate's enable clocked from that
-  gate's CLK net) are written but untried, and the spares are not simulated in use, only tied.
+- The `clk` port skew of release 1.3 is 22.5 ps at SS against release 1.2's 18.1 (limit 45.5), because the port
+  register `output1.write_pointer[2]` is clocked 4.4 ps later with an unchanged tree. The cause, most likely an ECO
+  wire beside its leaf net, was not traced.
+- ECO 1 takes no spare flop, so the plan's rules for a taken flop (a leaf with room for its load, a flop that feeds a
+  clock gate's enable clocked from that gate's CLK net) are still untried. The free NOR2 nearest some cells is now
+  43.1 um away (route-15), since the islands around the lane sum gave theirs.
+- The ECO's routing keeps the kit's corner spacing against held wiring by its own check and a grown copy of each
+  held shape that is too close, because the router keeps only the plain spacing from special wiring. Sign-off's DRC
+  deck ran on 46 of the die's 228 windows on route-15, drawn by sign-off.
+- The ECO's final stage repeats eleven lines of `flow/final.tcl`, which stay because sharing them would make release
+  1.2's base run again.
 - Route-13 has 2,880 hold buffers against release 1.1's 1,637. The tree stage inserted 1,715 (aim at most 2,000),
   and global route 1,165, where route-11's first global-route hold repair stopped after 18 buffers for a reason not
   traced. The extra buffers cost 0.04 mW at full load on the global-route databases (runs/20).
@@ -115,9 +145,11 @@ Open:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Block rate, workload and partial | 128 cycles a block | 128 and 128 on RTL, synthesized and final netlists | signoff bench and gatesim, `+test=workload`, `+test=partial` |
-| Setup at SS, func and shift, 0.909 ns, 5% OCV | slack >= 0 | +25.9 ps (func, `out1_ready` to a word clock gate in `output1`); shift +609.8 ps | route-13, sign-off |
-| Hold at SS, TT and FF, both modes | slack >= 0; 5 ps at FF for the top | +6.4 ps at FF, +14.7 at TT, +20.1 at SS | route-13, sign-off |
-| Port skew at port registers, clk | 5% of the period (45 ps) | 18.1 ps at SS | route-13, sign-off |
+| Setup at SS, func and shift, 0.909 ns, 5% OCV | slack >= 0 | +25.5 ps (func, `out1_ready` to a word clock gate in `output1`); shift +609.8 ps (release 1.2: +25.9) | route-15, sign-off |
+| Hold at SS, TT and FF, both modes | slack >= 0; 5 ps at FF for the top | +6.5 ps at FF, +14.7 at TT, +20.1 at SS (release 1.2: +6.4 at FF) | route-15, sign-off |
+| Port skew at port registers, clk | 5% of the period (45 ps) | 22.5 ps at SS (release 1.2: 18.1) | route-15, sign-off |
+| ECO 1 on release 1.2's base layers | no cell added, removed, moved or resized; at most the ECO's 75 nets and 6 tie nets rerouted; base layers equal | 0, 0, 0, 0; 81 nets; `frozen` 0 changes, digest reproduced, 11 metal and via layers differ | route-15, sign-off, `scripts/base_compare.sh`, `scripts/mask_list.py` |
+| Output saturation | -32767 to +32767 (release 1.3) | the four edges met on both sub-bands, I and Q; release 1.2's RTL fails the run | route-15, sign-off bench (`+test=extremes` of the patched copy) |
 | Clock insertion and skew, clk at SS | at most 500 ps and 60 ps (release 1.1 aim) | 422.0 to 475.6 ps over the registers, skew 53.6 ps; SRAM pins 406.2 to 428.3 ps (route-11: 429 to 490, 60) | route-13, `scripts/clock_report.tcl` |
 | Hold buffers | at most 2,000 after the tree (release 1.1 aim) | 1,715 after the tree, 2,880 in all (route-11: 1,500, 1,637) | route-13, stage logs |
 | Cells | about 50,000 | 44,746 at synthesis, 50,154 routed (spares included, ties aside) | route-13, sign-off and `scripts/cell_stats.tcl` |
@@ -127,7 +159,7 @@ Open:
 | Flops behind clock gates | at least 90% | 98.5% (7,942 of 8,059, spare flops aside) | route-13, `scripts/cell_stats.tcl` |
 | Idle power / full load (TT) | at most 15% | 4.6% (1.564 of 33.999 mW) | route-13, `scripts/power.tcl` |
 | Partial load / full load (TT) | at most 60% (59.0% release aim) | 58.8% (19.978 of 33.999 mW) | route-13, `scripts/power.tcl` |
-| Spare cells | 1 to 2% of the cell area, tied, unread, fixed (release 1.2 aim) | 918 cells, 121.2 um2 (1.59%), 0.0012 mW leakage at TT, largest distance 22.3 um | route-13, `scripts/spare_report.tcl`, `scripts/power.tcl` |
+| Spare cells | 1 to 2% of the cell area, tied, unread, fixed (release 1.2 aim) | 918 cells, 121.2 um2 (1.59%), 0.0012 mW leakage at TT, largest distance 22.3 um (route-13); 38 taken by ECO 1, largest distance to a free spare 43.1 um (NOR2, route-15) | route-13, route-15, `scripts/spare_report.tcl`, `scripts/power.tcl` |
 | SRAM power at idle (estimate) | a tenth of full load (release 1.1 aim) | 0.129 mW each, against 1.62 at full load for the banks in use | route-11, `scripts/power.tcl` |
 | Static IR drop at full load | 2% per rail | 0.89% VDD (6.2 mV), 1.05% VSS (7.3 mV), over the workload's steady state | route-13, sign-off |
 | Slew, capacitance, fanout | Liberty and 0.32 ns | met (worst slew 0.280 ns) | route-13, sign-off |
@@ -141,12 +173,13 @@ load (route-13, `scripts/power.tcl`). Sign-off's figure at TT over the workload 
 
 ## Hand-off package
 
-`make handoff` (also run by `make signoff`) writes `build/jerez_bis/handoff/`: the GDS, the LEF abstract, Liberty at
+From release 1.3, `make handoff` (also run by `make signoff`) writes the ECO'd layout's package to
+`build/jerez_bis/eco1/handoff/`, and `make package` writes release 1.2's to `build/jerez_bis/handoff/`. Each holds the GDS, the LEF abstract, Liberty at
 SS, TT and FF (each written in a session of its own, from constraints without a driving cell on the clocks), the gate
 netlist, the SPEF, self-contained SDC for `func` and `shift`, a power and drop summary read from the sign-off report
 and the power script, and doc/integration.rst. The SDC's reference registers for the port budgets are taken from the routed block by
 `flow/handoff_sdc.tcl`. The views in `views/` are release 1.2's, written by `flow/views.tcl` on route-13, with the
-base-layer digest of that layout in `views/base_layers` (release 1.1 holds route-10's and route-11's, release 1.0.1
+base-layer digest of that layout in `views/base_layers`, and `views/eco1/` holds release 1.3's, written on route-15 (release 1.1 holds route-10's and route-11's, release 1.0.1
 route-8's and release 1.0 route-4's).
 
 ## Building
@@ -157,14 +190,16 @@ platform in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` beside the flow through global placement, then the early sign-off run, the floorplan check, the database-order check, the spare report and the tests of the floorplan check and the spare report |
+| `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` on both configurations (after `make eco1-source`), beside the flow through global placement, then the early sign-off run, the floorplan check, the database-order check, the spare report and the tests of the floorplan check, the spare report and the mask list |
 | `make detail` | synthesis, floorplan, power grid, scan stitching, placement, repair and detailed placement |
 | `make final` / `make gds` | clock tree, global and detailed routing (about two hours on twelve threads), the hold ECO by cell swaps, fill, the final database and the GDS |
-| `make signoff` | every stage from a clean checkout, the hand-off views, then `signoff run signoff/jerez_bis.toml`, the project's own scripts and `make handoff`; each check runs even after one fails, and the target fails at the end if any did |
-| `make handoff` | the hand-off package and its two checks, after `make signoff` |
+| `make signoff` | every stage from a clean checkout and the hand-off views, then ECO 1 (`make eco1`), `signoff run` on `signoff/jerez_bis.toml` with the floorplan check and the base-layer comparison, `signoff run` on `signoff/jerez_bis_eco1.toml`, the project's scripts on the ECO'd layout (`make eco1-checks`) and `make handoff`; each check runs even after one fails, and the target fails at the end if any did |
+| `make eco1` | ECO 1 on the routed base: the base checked against `views/base_layers` (the build stops on any difference), the patched copy and its netlist, spares rewired, the ECO's nets routed with every other net held, the final database, GDS and views in `build/jerez_bis/eco1` |
+| `make eco1-checks` | the project's scripts on the ECO'd layout: clock report, scan shift, four-state reset and reset edges of the patched RTL, cell statistics and spare report with the taken list, power with the patched bench, the ECO'd GDS against release 1.2's digest (`make eco1-digest`) and the mask list (`make eco1-masks`) |
+| `make handoff` | the ECO'd layout's hand-off package and its two checks, after `make signoff`; `make package` writes release 1.2's |
 | `make digest` | the base-layer digest of the routed block in `build/jerez_bis/base_layers` (`make signoff` compares it with `views/base_layers`) |
-| `make eco1-source` | the patched copy of the sources for ECO 1 (release 1.3) in `build/jerez_bis/eco1/src` |
-| `make picture` | the routed pictures with the spare islands highlighted, with and without the wires |
+| `make eco1-source` | the patched copy of the sources for ECO 1 (release 1.3) in `build/jerez_bis/eco1/src`, and its design description for sign-off |
+| `make picture` | the routed pictures with the spare islands highlighted, with and without the wires; `make eco1-picture` the ECO'd layout with the ECO's nets |
 | `python3 model/jerez_model.py --selftest` | the reference model against numpy |
 | `python3 model/jerez_model.py --cases tests/cases` | writes the vector cases again |
 
@@ -187,4 +222,8 @@ sink's insertion comes from, by kind of clock cell, and the hold misses after th
 `flow/pins.txt`, the pin places that the floorplan keeps, from release 1.0.1's LEF), `scripts/spare_report.tcl`
 (spare cells by kind and island, their distance from every cell, their ties, and the spares that a change took, as
 `flow/spares_taken.txt` lists them) and `scripts/base_digest.sh` with `scripts/base_compare.sh` (the base-layer
-digest of a routed block and its comparison, layer by layer and instance by instance).
+digest of a routed block and its comparison, layer by layer and instance by instance), and `scripts/mask_list.py`
+(the GDS layers that differ between two layouts, with the changed area on each, failing on any layer outside the
+allowed metal and via layers; `tests/mask_list_test.sh`). The ECO's own stages are in `eco/`: `eco/eco1_layout.py`
+(spare mapping and rewiring, routing of the ECO's nets with every other net held, and the corner check that it
+repeats on the final DEF), `eco/eco1_final.tcl`, `eco/eco1_design.py` and `eco/eco1_picture.tcl`.
