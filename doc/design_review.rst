@@ -297,7 +297,8 @@ from the routing trials of ECO 1.
        mutants.
      - CI runs lock, design, bench, coverage and mutants on both configurations, each with its own output folder,
        after ``make eco1-source``.
-     - ``.ci/run`` at e7b36ae and at 06f87e5 (route-16's commit), each passing in 636 s.
+     - ``.ci/run`` at e7b36ae and at 06f87e5 (route-16's commit), each passing in 636 s, and at afc1008 (release
+       1.3) in 654 s.
    * - E6
      - m
      - With the change only in a patch, the specification would still give the old behaviour.

@@ -606,11 +606,23 @@ documents and records.
 Release run
 -----------
 
-``signoff run signoff/jerez_bis_eco1.toml --release`` runs on route-16's build, moved to the commit that adds this
-section (release 1.3's), with its own output folder; its result is added in a later commit.
+Route-16's clone was moved to afc1008, the release commit, which adds only documents and records to 06f87e5. Every
+stage stamp matched there: ``make handoff`` ran no stage and copied only the new integration note into the ECO'd
+package. On that build:
+
+- ``signoff run signoff/jerez_bis_eco1.toml --release -j 12`` with its own output folder (22:19 to 22:32 UTC) ended
+  ``SIGNOFF PASS jerez_bis_eco1: 32 passed; not applicable: antenna, levels``, with ``frozen`` judged and passing
+  (ports, base layers, pins, pin order, outline, clock tree and placement: 0 changes each), the goals met (0 cells
+  added, removed, moved and resized, 81 nets rerouted against at most 81), ``rebuilt`` and ``record`` passing.
+- ``signoff run signoff/jerez_bis.toml --release -j 12`` with its own output folder (22:33 to 22:47 UTC) ended
+  ``SIGNOFF PASS jerez_bis: 31 passed; not applicable: frozen, antenna, levels`` on release 1.2's base in the same
+  build.
+
+The tag release-1.3 was set on afc1008 after these runs.
 
 CI
 --
 
-``.ci/run`` at e7b36ae and at 06f87e5 (route-16's commit), each on a fresh clone with an empty HOME, passed in 636 s, with lock, design, bench, coverage and
+``.ci/run``, each time on a fresh clone with an empty HOME, passed at e7b36ae and at 06f87e5 (route-16's commit) in
+636 s each, and at afc1008 (release 1.3, a clone of the tag) in 654 s, with lock, design, bench, coverage and
 mutants on both configurations.

@@ -17,8 +17,10 @@ doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 ## Status
 
-Release 1.3 (ECO 1) is the layout of route-16, released at the commit that adds this line after a `--release` run on
-route-16's build; its tag, release-1.3, is set after that run ends SIGNOFF PASS (runs/21). It is release 1.2's layout with the output saturation made symmetric
+Release 1.3 (commit afc1008, tag release-1.3, ECO 1) is the signed-off block. Its layout is route-16, and
+`signoff run signoff/jerez_bis_eco1.toml --release` at afc1008 on route-16's build ended `SIGNOFF PASS
+jerez_bis_eco1: 32 passed; not applicable: antenna, levels`, with `frozen` judged and passing (runs/21); the base
+configuration's release run on the same build ended SIGNOFF PASS with 31 checks. It is release 1.2's layout with the output saturation made symmetric
 (-32767 to +32767) in the metal and via layers alone. The RTL, model, reference, bench and one case word change in
 `eco/eco1.patch`, which `make eco1-source` applies to a copy, so release 1.2's sources still build its base. The ECO
 stage maps the change onto 38 spares of six islands near the lane sum, routes only its 81 nets with every other net
@@ -101,7 +103,8 @@ Closed:
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11). Release 1.2's LEF is release 1.1's byte for byte.
 - CI (`.ci/run`) runs lock, design, bench, coverage and mutants on both configurations, the database-order check, the
   spare report and the tests of the floorplan check, the spare report and the mask list. It passed in 636 s at
-  e7b36ae (the ECO configuration's first commit) and in 636 s at 06f87e5 (the release 1.3 candidate). Earlier, without the ECO configuration, it passed in
+  e7b36ae (the ECO configuration's first commit), in 636 s at 06f87e5 (route-16's commit) and in 654 s at afc1008
+  (release 1.3, a fresh clone of the tag). Earlier, without the ECO configuration, it passed in
   846 s at commit bcaa798, 801 s at c6c2ddf, 912 s at fe2f060, 813 s at f62e7f2, 981 s at 3f986d2, 513 s at 1805b31
   (on the newly laid machine) 462 s at b25abcf (release 1.0.1), 400 s at ea7b5cf (the release 1.1 candidate, with
   the new RTL and flow), 410 s at 2ee5404 (release 1.1), 443 s at 33e4fb5 (after the merged nearest-point
