@@ -333,3 +333,12 @@ from the routing trials of ECO 1.
      - A spare's output pin could be reached only across a held clock wire, and the first routing ended with a short.
      - Such spares are listed with the reason in ``eco/eco1_blocked.txt`` and left out of the mapping.
      - Route-15's routing (no router marker)
+   * - E11
+     - m
+     - An ECO net routed beside a held clock net couples into it: ``eco1_re_a4`` adds 1.15 fF to the 2.59 fF output
+       net of ``output1``'s control-register clock gate, whose registers are clocked 4.6 ps later, and the ``clk``
+       port skew rose from 18.1 to 22.5 ps (limit 45.5).
+     - Open. Release 1.3 keeps it, within the limit and with the mean register arrival within 0.1 ps. A later ECO
+       could hold the clock nets' shapes grown by a track; that is untried.
+     - ``scripts/clock_path_probe.tcl`` and ``scripts/spef_coupling.py`` on route-16's base and ECO'd databases
+       (runs/21, Port skew)

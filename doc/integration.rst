@@ -147,8 +147,9 @@ The clock tree's cells and wires are unchanged. The mean register arrival, which
      - route-13, route-15
 
 A top balanced to release 1.2 stays balanced. The ``clk`` port skew at SS rose from 18.1 to 22.5 ps (limit 45.5 ps),
-because the port register ``output1.write_pointer[2]`` is clocked 4.4 ps later than in release 1.2, most likely by the
-coupling of an ECO wire to its leaf net (not traced). The ``pclk`` port skew is 30.5 ps as before (route-15 sign-off).
+because the port register ``output1.write_pointer[2]`` is clocked 4.4 ps later than in release 1.2: an ECO wire
+runs beside the output net of the clock gate of ``output1``'s control registers (1.15 fF of coupling added to
+2.59 fF; route-16, runs/21), and the registers behind that gate move with it. The ``pclk`` port skew is 30.5 ps as before (route-15 sign-off).
 
 Timing views and abstract
 -------------------------

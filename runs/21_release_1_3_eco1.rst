@@ -490,14 +490,35 @@ The paths through the patch keep a wide margin. At SS the worst setup through ``
 ``output0.out_data[0]``), and at FF the worst hold through it is +70.3 ps. Through ``lane_sum.result_data[16]`` they
 are +296.3 ps and +82.0 ps (final stage report). The ``clk`` port
 register ``output1.write_pointer[2]`` is clocked 4.4 ps later at SS than in release 1.2, although the tree's cells and
-wires did not change (``frozen`` clock_tree). The cause, most likely the coupling of an ECO wire to its leaf net, was
-not traced. The clock report gives the same insertion within 0.2 ps: clk at SS 422.0 to 475.5 ps over the registers,
+wires did not change (``frozen`` clock_tree). The cause is traced below (Port skew). The clock report gives the same insertion within 0.2 ps: clk at SS 422.0 to 475.5 ps over the registers,
 53.5 ps of skew.
 
 Project scripts on the ECO'd layout (route-15, ``make eco1-checks``): scan shift over 8 chains and 9,683 bits with 0
 mismatches, the four-state reset and reset-edge simulations of the patched RTL, cell statistics with the taken list,
 power with the patched bench, the spare report, the ECO'd GDS against release 1.2's base-layer digest (BASE COMPARE
 PASS, M1 to M9 and V1 to V9 allowed, instance list equal) and the mask list all passed.
+
+Port skew
+---------
+
+The rise of the ``clk`` port skew from 18.1 to 22.5 ps was traced on route-16's two databases (base and ECO'd, each
+with its own SPEF) after the release run, with ``scripts/clock_path_probe.tcl`` (the clock path to
+``output1.write_pointer[2]``, stage by stage, at SS with the flow's timing set-up) and ``scripts/spef_coupling.py``
+(the capacitance of one net in two SPEF files, partner by partner)::
+
+    PROBE_ODB=build/jerez_bis/10_final.odb PROBE_SPEF=build/jerez_bis/10_final.spef \
+      PROBE_PIN='output1.write_pointer[2]$_SDFF_PP0_/CLK' openroad -no_init -exit scripts/clock_path_probe.tcl
+    scripts/spef_coupling.py build/jerez_bis/10_final.spef build/jerez_bis/eco1/10_final.spef 'output1\.clk_control'
+
+The two clock paths differ by at most 0.5 ps up to the clock gate of ``output1``'s control registers,
+``output1.gate_control.gate``. Its output net ``output1.clk_control`` grew from 2.585 to 3.215 fF, 1.152 fF of it
+coupling to the ECO net ``eco1_re_a4`` (none in the base); the gate's output slew rose from 55.1 to 62.7 ps, its delay
+from 36.6 to 39.9 ps and the next buffer's from 37.9 to 39.6 ps. The register's clock arrives at 499.3 ps instead of
+494.7 in this probe (4.6 ps later; sign-off's port skew check gives 4.4 ps), and every register behind that gate moves
+with it (``output1.write_pointer[3]`` and ``output1.out_valid`` by the same 4.6 ps). The routing stage keeps the
+plain and corner spacing from held wires, but it does not keep an ECO net a track away from a clock net, so a later
+ECO could hold the clock nets' shapes grown by a track. This was not tried for release 1.3: the skew is within its
+limit (45.5 ps), and a top balanced to release 1.2 stays balanced on the mean register arrival (within 0.1 ps).
 
 Masks
 -----
@@ -564,6 +585,8 @@ Checks seen failing
   and passed once the table kept them.
 - ``make handoff`` on route-15 first stopped in the power summary, which took the frozen start database in the ECO's
   report for a second judged database. It now matches the full path.
+- ``scripts/spef_coupling.py`` ended with status 1 on a net missing from a SPEF (``output1\\.clk_contro``), a missing
+  file and a SPEF whose capacitance unit was changed to 1 FF.
 - ``duplicates --change`` since 576dd5d finds the ECO's final stage repeating eleven lines of ``flow/final.tcl`` (the
   filler list and the extraction). They stay repeated, because moving them into the shared setup would make every
   stage of release 1.2's base run again.

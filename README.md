@@ -113,8 +113,11 @@ Closed:
 
 Open:
 - The `clk` port skew of release 1.3 is 22.5 ps at SS against release 1.2's 18.1 (limit 45.5), because the port
-  register `output1.write_pointer[2]` is clocked 4.4 ps later with an unchanged tree. The cause, most likely an ECO
-  wire beside its leaf net, was not traced.
+  register `output1.write_pointer[2]` is clocked 4.4 ps later with an unchanged tree. The ECO net `eco1_re_a4` runs
+  beside the output net of `output1`'s control-register clock gate and adds 1.15 fF of coupling to its 2.59 fF, which
+  slows the gate and the next buffer by 5 ps (route-16, `scripts/clock_path_probe.tcl`, `scripts/spef_coupling.py`,
+  runs/21). The ECO's routing keeps no extra space from clock nets; holding them grown by a track in a later ECO is
+  untried.
 - ECO 1 takes no spare flop, so the plan's rules for a taken flop (a leaf with room for its load, a flop that feeds a
   clock gate's enable clocked from that gate's CLK net) are still untried. The free NOR2 nearest some cells is now
   43.1 um away (route-15), since the islands around the lane sum gave theirs.
