@@ -104,7 +104,7 @@ Closed:
 - CI (`.ci/run`) runs lock, design, bench, coverage and mutants on both configurations, the database-order check, the
   spare report and the tests of the floorplan check, the spare report and the mask list. It passed in 636 s at
   e7b36ae (the ECO configuration's first commit), in 636 s at 06f87e5 (route-16's commit) and in 654 s at afc1008
-  (release 1.3, a fresh clone of the tag). Earlier, without the ECO configuration, it passed in
+  (release 1.3, a fresh clone of the tag), and in 661 s at 075741a (the port-skew probes after the tag). Earlier, without the ECO configuration, it passed in
   846 s at commit bcaa798, 801 s at c6c2ddf, 912 s at fe2f060, 813 s at f62e7f2, 981 s at 3f986d2, 513 s at 1805b31
   (on the newly laid machine) 462 s at b25abcf (release 1.0.1), 400 s at ea7b5cf (the release 1.1 candidate, with
   the new RTL and flow), 410 s at 2ee5404 (release 1.1), 443 s at 33e4fb5 (after the merged nearest-point
