@@ -184,6 +184,7 @@ ci:
 
 include flow/handoff.mk
 include eco/eco1.mk
+include grade/grade.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -342,3 +342,85 @@ from the routing trials of ECO 1.
        could hold the clock nets' shapes grown by a track; that is untried.
      - ``scripts/clock_path_probe.tcl`` and ``scripts/spef_coupling.py`` on route-16's base and ECO'd databases
        (runs/21, Port skew)
+
+The 1.25 GHz grade
+==================
+
+The grade's plan and job were read against the requirements, the locked limits and bench, the sign-off command's rules
+and the project as released in 1.3. Findings G1 to G9 and where each is covered:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 5 33 33 21
+
+   * - Finding
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - S
+     - ECO 1's patch applies without fuzz, and its lane-sum hunk holds the saturation lines and ``result_valid`` and
+       ``result_subband`` as context. A lane-sum pipeline edge made in place under a parameter rejects the hunk, so
+       ``make eco1-source``, CI and release 1.3's rebuild fail, and a parameter can't reach the locked bench, which
+       instantiates the block with its defaults.
+     - Every file that release 1.2's stages or ECO 1's patch read stays byte for byte. The grade's changes are in
+       ``grade/``: a patch applied to ECO 1's copy, its own constraints and synthesis script, its own build folder.
+     - ``make eco1-source`` and ``make grade-source`` in CI (both patches without fuzz); ``signoff lock``;
+       ``git diff release-1.3 -- rtl constraints flow eco/eco1.patch`` empty at the grade's commits. Reproducing
+       releases 1.2 and 1.3 in one ``make signoff`` with the grade is open.
+   * - G2
+     - S
+     - The FFT was missing from the paths that set the period: the ring read into stage 1 and the butterfly ripple.
+       A new FFT stage changes its 81-cycle latency, which the locked ``flow`` run checks through the ring drain, and
+       ``in_ready`` would differ from the 1.1 GHz part.
+     - The FFT's latency and ring timing are fixed. Its paths close by a faster structure where synthesis keeps it
+       (the twiddle sums of four compressed to two), sizing and threshold swaps.
+     - The grade's bench runs (all twelve pass at 0.8 ns, ``flow`` among them); the trials' path-kind tables
+   * - G3
+     - S
+     - The partial-load ratio is 58.8%, so about 1.2 mW that does not scale with load can be added at 1.25 GHz before
+       it passes 60%, and an upsized or faster-mapped FFT alone can spend it.
+     - The power script runs beside timing on every trial, and FFT changes that add no switching come first.
+     - ``scripts/power.tcl`` on each trial's placed database (run record of the grade)
+   * - G4
+     - S
+     - A placement gate of -40 ps accepts trials that can't close, since release 1.2 lost about 123 ps from
+       ideal-clock placement to global route before repair; the ready path looks +46 ps with ideal clocks and is
+       -94 ps with its gate clocked early.
+     - Ideal-clock setup at placement +80 ps or better, or 0 or better with the known clock offsets, then global
+       route before repair -40 ps or better by kind of path with no overflow, before detailed routing.
+     - ``scripts/path_kinds.tcl`` with and without ``scripts/clock_offsets.tcl``'s table, on every trial
+   * - G5
+     - m
+     - The energy aim of 40.6 mW allowed 5.1% more energy per block (34.0 x 0.909 / 0.800 x 1.05 = 40.56).
+     - 40.5 mW.
+     - The release record of the grade
+   * - G6
+     - m
+     - The integration note was to say how many bins arrive after ready falls. With exact valid/ready none do, and a
+       design built to that wording would fail the locked bench.
+     - The note gives what changes: ready reaches only a register, one more entry of storage, the protocol exact.
+     - Integration notes for 2.0 (open)
+   * - G7
+     - m
+     - CI checked only the grade's function, so a grade SDC entry that matches nothing or an unconstrained endpoint
+       would show only in a full build.
+     - CI also synthesizes the grade and checks its constraints: every pattern of every lookup must match on its
+       own, every functional endpoint must be constrained, clk and pclk defined.
+     - ``.ci/run`` (``scripts/check_constraints.tcl`` on both modes; ``tests/check_constraints_test.sh`` fails a
+       lookup with one unknown port in a list, a missing output budget and a missing clock). Release 1.2's lookup
+       check passes a list with one unknown name, which only warns; the grade's check fails it.
+   * - G8
+     - m
+     - The grade was to be signed off by a target of its own, while ``make signoff`` must rebuild every level and
+       configuration.
+     - ``make signoff`` builds all three configurations, and the README says which signs off which release.
+     - Open: a fresh ``make signoff`` with all three
+   * - G9
+     - m
+     - The shared sign-off entries held the power window for 0.909 ns and fault entries that rebuild ECO 1's copy,
+       and included files can't override one another.
+     - The modes, the power window and the faults are in each configuration; only what all share stays in
+       ``signoff/jerez_bis.shared.toml``.
+     - ``signoff validate`` on the three configurations; the grade's function run in CI

@@ -945,6 +945,162 @@ the rebuilt base against release 1.2's base-layer digest and stops on any differ
 both configurations and the project's scripts on the ECO'd layout. The mask list compares the ECO'd GDS with the
 base's layer by layer, and only metal and via layers may differ.
 
+The 1.25 GHz grade (release 2.0)
+================================
+
+A DAC path at 10 GS/s needs the engine at one-eighth of that rate, so the engine has a second speed grade with ``clk``
+at 1.25 GHz (0.800 ns) at SS and every other target as above. It is a drop-in for the top: the same level and cell
+name, outline, keep-out, pins, spare islands and LEF as release 1.2, and the same cycle behaviour at its ports (one
+block in 128 cycles, the same ring and FFT timing, and a group's first bin in a port register at most 11 cycles after
+its bank read). Its function is release 1.3's, with symmetric saturation. The 1.1 GHz part stays as released.
+
+Clock and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.1 GHz part (releases 1.2, 1.3)
+     - 1.25 GHz grade
+   * - ``clk`` in func
+     - 0.909 ns
+     - 0.800 ns
+   * - ``pclk`` in func; both clocks in shift
+     - 5 ns; 10 ns
+     - the same
+   * - Port budgets outside, against the mean register arrival
+     - ``in_`` 410 ps, ``out0_`` and ``out1_`` 360 ps, ``apb_`` 2.5 ns
+     - the same in picoseconds: they are wire across the die and the neighbours' own paths
+   * - Uncertainty, derates
+     - 30 ps setup, 8 ps hold; 5%, SRAMs 10%
+     - the same
+   * - Crossing and reset bound
+     - one core period, 909 ps
+     - one core period, 800 ps
+   * - Macro power for the drop
+     - 1.5 mW per register file, 4 mW per coefficient bank
+     - 1.7 and 4.55 mW, scaled with the clock
+   * - Configuration
+     - ``signoff/jerez_bis.toml``, ``signoff/jerez_bis_eco1.toml``
+     - ``signoff/jerez_bis_1250.toml`` with the locked ``signoff/jerez_bis_1250.limits.toml``
+
+At the west edge the grade leaves 800 - 410 - 30 = 360 ps from pin to first flop, and at the east edge 410 ps.
+
+Paths that set the period
+-------------------------
+
+Four kinds of path set the period, and each loses 109 ps against the 1.1 GHz part. ``scripts/path_kinds.tcl`` gives
+the worst setup slack of each kind at SS, on a placed database (with ideal clocks, or with the clock offsets of the
+clock gates and SRAM pins that release 1.2's routed tree has, from ``scripts/clock_offsets.tcl``) or on the clock
+tree's database routed globally before repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Kind
+     - At 0.800 ns with release 1.2's RTL
+     - Change in the grade
+   * - ``out0_ready`` and ``out1_ready``
+     - the pin reaches the FIFO read, the port register's load and the word clock gates in one cycle; the gate is
+       clocked about 140 ps ahead of the registers, about -94 ps
+     - the pin reaches only the ``taken`` register; two port registers and a registered select (below)
+   * - FFT
+     - ring read into stage 1 (about -85 ps on the routed estimate), butterfly adders (a ripple of about 580 ps),
+       twiddle multipliers
+     - latency and ring timing unchanged; the twiddle multipliers' four partial sums are compressed to two before
+       their adder; the rest closes by sizing and threshold swaps in repair
+   * - Lanes and four-way sum
+     - ``lane_sum.sum_re[18]`` at about -150 ps at global route before repair
+     - one more edge: the carry-save pair of the sum at edge 7, the sum at edge 8, the port register at edge 9
+   * - Crossbar
+     - one cycle from the read registers to the lane operands, wire-bound, +297 ps at 0.909 ns on the first
+       placement
+     - unchanged, watched as a kind of its own
+
+The trials are judged at placement by the G4 gate: ideal-clock setup +80 ps or better, or 0 or better with the known
+clock offsets; then at global route before repair -40 ps or better for every kind, with no overflow, before detailed
+routing. The power script runs on every trial beside its timing. The trials and their tables are in the run record of
+the grade.
+
+Fixed latency
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Edge
+     - 1.1 GHz part
+     - 1.25 GHz grade
+   * - 0 to 6
+     - as in the table above
+     - the same
+   * - 7
+     - four-way sum
+     - four-way sum in carry-save form: bits 30 to 11 of the pair and the carry out of the low 11 bits
+   * - 8
+     - round and saturate into the port register or the FIFO
+     - the sum, bits 30 to 11
+   * - 9
+     -
+     - saturate into a port register or the FIFO
+
+The first bin takes 9 of the 11 cycles, and the RTL's first-bin assertion (12 edges from the read to the port) runs
+in every bench run.
+
+Registered ready and credits
+----------------------------
+
+Each output stream has a 16-word FIFO behind two port registers, head and next, and a register ``taken`` that holds
+``valid & ready`` of the last edge. The port shows head, or next in the cycle after a transfer, selected by ``taken``,
+and at the following edge the registers drop the word that was taken: head takes next (or the pushed bin, if next is
+empty) and next takes the FIFO's head or the pushed bin. The ready pin reaches only ``taken``'s input, so no clock gate
+and no FIFO pointer depends on it, and valid/ready stays exact: a word is offered until the edge that takes it and
+never after. A pushed bin reaches a port register at the same edge as before, so the first-bin timing is unchanged.
+The output pins are driven through a two-to-one multiplexer of registers selected by a register, with 410 ps inside
+the block.
+
+The credits count the entries: 16 FIFO words and the two port registers, so each sub-band starts at 18. A credit
+returns with ``taken``, at the edge where the registers drop the word, so a reserved place is never filled before it
+is free. The credit loop is one cycle longer than on the 1.1 GHz part, and about 6 credits are in flight at full
+rate, so 12 are spare.
+
+Power that does not scale with load
+-----------------------------------
+
+The partial-load ratio of release 1.2 is 58.8%. The FFT, which is about 35% of full load and runs at full rate with
+one sub-band, the ring, the clock above the unit gates, registers clocked every cycle and leakage make the power that
+stays at partial load, so about 1.2 mW of it can be added at 1.25 GHz before the ratio passes 60%. Dynamic power rises
+with the clock by 13.6%. The aim is energy per block within 5% of release 1.2's (cell power at full load and TT at
+most 40.5 mW against 34.0 mW) with idle and partial load within 15% and 60% of full load. The grade's changes add
+no switching to the FFT (the twiddle compression replaces a sum of four by a sum of two), and their registers (the
+sum's carry-save pair, the second port register) are gated by the bins that pass. ``scripts/power.tcl`` runs with
+the grade's constraints and a bench period of 0.8 ns (``SDC_FILE``, ``POWER_PERIOD_NS``) and gives the power by unit
+and by clock network at the three loads.
+
+Sources, targets and names
+--------------------------
+
+Every file that release 1.2's stages or the ECO 1 patch read stays byte for byte: ``rtl/``, ``constraints/``,
+``flow/``, and ``eco/eco1.patch``. The grade's own files are in ``grade/``:
+
+- ``grade/grade.patch``, applied without fuzz to ECO 1's patched copy, changes ``jerez_output.v``,
+  ``jerez_lane_sum.v``, ``jerez_scheduler.v`` and ``jerez_fft_twiddle.v``.
+- ``grade/func.sdc`` and ``grade/shift.sdc``, release 1.2's constraints with 800 for 909 in the period and the
+  crossing and reset bounds.
+- ``grade/synth.tcl``, release 1.2's synthesis script with the 800 ps mapping target, reading the grade's copy.
+- ``grade/grade_design.py`` writes the grade's design description from ECO 1's description of the copy, with clk
+  at 0.800 ns.
+- ``grade/grade.mk``: ``make grade-source`` (the copy in ``build/jerez_bis_1250/src`` and its description),
+  ``make grade-synth``, and ``make grade-place``, ``grade-grt``, ``grade-route``, ``grade-final`` and ``grade-gds``,
+  which run release 1.2's stages on ``build/jerez_bis_1250`` with the grade's constraints on eight threads.
+
+The grade keeps the level ``jerez_bis``, its port names, the spare islands and the unit instance names, so the
+scripts of the project run on it with ``BUILD_DIR``, ``SDC_FILE`` and the design description named.
+
 Verification
 ============
 

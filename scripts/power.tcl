@@ -2,6 +2,14 @@
 
 source flow/settings.tcl
 set_thread_count $num_threads
+# The 1.25 GHz grade names its own constraints and bench period; release 1.2's are the default.
+if {[info exists ::env(SDC_FILE)]} {
+    set sdc_func $::env(SDC_FILE)
+}
+set period_ns 0.909
+if {[info exists ::env(POWER_PERIOD_NS)]} {
+    set period_ns $::env(POWER_PERIOD_NS)
+}
 set input $build_dir/1_synth.v
 if {[info exists ::env(POWER_INPUT)]} {
     set input $::env(POWER_INPUT)
@@ -213,7 +221,7 @@ set sim $sim_dir/power_sim
 set report [open $work_dir/power.txt w]
 set cells [get_cells *]
 foreach {run marker} {workload "steady state" partial "steady state" idle idle} {
-    set log [exec $sim +test=$run +period_ns=0.909 2>@1]
+    set log [exec $sim +test=$run +period_ns=$period_ns 2>@1]
     set lines [lsearch -all -inline -not -regexp [split [string trim $log] "\n"] {^- }]
     if {[lindex $lines end] ne "BENCH PASS"} {
         error "run $run does not pass on $netlist"
@@ -229,7 +237,7 @@ foreach {run marker} {workload "steady state" partial "steady state" idle idle} 
         error "run $run has a window of [expr {$end - $start}] ns only"
     }
     set vcd $work_dir/$run.vcd
-    exec $sim +test=$run +period_ns=0.909 +vcd=$vcd +from_ns=$start +to_ns=$end > $work_dir/$run.log 2>@1
+    exec $sim +test=$run +period_ns=$period_ns +vcd=$vcd +from_ns=$start +to_ns=$end > $work_dir/$run.log 2>@1
     read_vcd -scope power_dump/tb/dut $vcd
     report_activity_annotation > $work_dir/$run.annotation.txt
     file delete $vcd

@@ -1,5 +1,6 @@
-# Entries that every sign-off configuration of Jerez-BIS shares: ports, modes, macros, scan, power, crossings,
-# allowed inputs and faults
+# Entries that every sign-off configuration of Jerez-BIS shares: ports, macros, scan, crossings and allowed inputs.
+# The modes' constraints, the power window and the faults differ between the 1.1 GHz part and the 1.25 GHz grade,
+# so each configuration states its own.
 
 # Port drivers and loads in every mode, and the budgets of the scan ports and of shift mode, which the
 # specification leaves to us
@@ -19,15 +20,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # SRAM macros, each with one typical view and our own model
 [[macro]]
@@ -54,14 +46,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
-
-# Power
-# The window is the workload run's steady state at full load (5,276 to 7,487 ns at sign-off's 0.910 ns period), so
-# that power and the drop are judged at full load rather than over reset, configuration and pipeline fill.
-[power]
-workload = "test=workload"
-from_ns = 5300
-to_ns = 7450
 
 # Crossings between pclk and clk
 [[crossing]]
@@ -97,18 +81,3 @@ reason = "APB reset, asserted asynchronously and released through its synchroniz
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]", "apb_enable"]
 reason = "registers are word-addressed, so the byte address bits are ignored; the slave answers from the setup phase and APB always follows a setup phase with its access phase, so PENABLE adds nothing the slave needs"
-
-# Faults of our own
-# A one-cycle stall per block at the input must fail the rate in both loaded runs.
-# The ECO's bench reads a patched copy of the sources, so the copy is written again after the fault's patch.
-[[fault]]
-name = "slow_block_workload"
-patch = "tests/faults/slow_block.patch"
-build = "make eco1-source"
-fails = "bench:run/test=workload"
-
-[[fault]]
-name = "slow_block_partial"
-patch = "tests/faults/slow_block.patch"
-build = "make eco1-source"
-fails = "bench:run/test=partial"

@@ -6,6 +6,35 @@ synth = "build/jerez_bis/1_synth.v"
 odb = "build/jerez_bis/10_final.odb"
 gds = "build/jerez_bis/jerez_bis.gds"
 
+# Modes, with release 1.2's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Power
+# The window is the workload run's steady state at full load (5,276 to 7,487 ns at sign-off's 0.910 ns period), so
+# that power and the drop are judged at full load rather than over reset, configuration and pipeline fill.
+[power]
+workload = "test=workload"
+from_ns = 5300
+to_ns = 7450
+
+# Faults of our own
+# A one-cycle stall per block at the input must fail the rate in both loaded runs.
+[[fault]]
+name = "slow_block_workload"
+patch = "tests/faults/slow_block.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "slow_block_partial"
+patch = "tests/faults/slow_block.patch"
+fails = "bench:run/test=partial"
+
 # Committed hand-off views, written by flow/views.tcl from the routed database
 [[rebuilt]]
 committed = "views/jerez_bis.lef"

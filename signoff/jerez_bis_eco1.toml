@@ -7,6 +7,38 @@ synth = "build/jerez_bis/eco1/1_synth.v"
 odb = "build/jerez_bis/eco1/10_final.odb"
 gds = "build/jerez_bis/eco1/jerez_bis.gds"
 
+# Modes, with release 1.2's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Power
+# The window is the workload run's steady state at full load (5,276 to 7,487 ns at sign-off's 0.910 ns period), so
+# that power and the drop are judged at full load rather than over reset, configuration and pipeline fill.
+[power]
+workload = "test=workload"
+from_ns = 5300
+to_ns = 7450
+
+# Faults of our own
+# A one-cycle stall per block at the input must fail the rate in both loaded runs.
+# The ECO's bench reads a patched copy of the sources, so the copy is written again after the fault's patch.
+[[fault]]
+name = "slow_block_workload"
+patch = "tests/faults/slow_block.patch"
+build = "make eco1-source"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "slow_block_partial"
+patch = "tests/faults/slow_block.patch"
+build = "make eco1-source"
+fails = "bench:run/test=partial"
+
 # Base of the ECO
 # Every cell stays where release 1.2 has it, fill and taps included, with the same master, so only metal and via
 # masks change.

@@ -1,0 +1,64 @@
+# Jerez-BIS 1.25 GHz grade, scan shift mode (ps, fF)
+# The grade's own copy of release 1.2's constraints/shift.sdc, which stays as released. Only the crossing
+# and reset bounds of one core period differ: 800 for 909.
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test inputs
+# The tester holds scan enable and test mode high for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take a wider derate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram7_64x256}]
+
+# Ports
+# Chains 0 to 6 hold clk flops and chain 7 the pclk flops, so each scan port is timed on its own chain's clock.
+# Every port has 3 ns of the 10 ns shift cycle outside the block.
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival pclk]
+set core_inputs [get_ports {in_data* in_valid out0_ready out1_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {in_ready out0_data* out0_valid out1_data* out1_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set bus_inputs [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* scan_in[7]}]
+set bus_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out[7]}]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$bus -max 3000 $bus_inputs
+set_input_delay {*}$bus -min 0 $bus_inputs
+set_output_delay {*}$bus -max 3000 $bus_outputs
+set_output_delay {*}$bus -min 0 $bus_outputs
+
+# Crossings between clk and pclk
+# No chain mixes the two clocks, so the only paths between them are the functional crossings.
+# They keep the functional bound of one core period and no hold check.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Resets
+# rst_n and presetn are asynchronous and reach only their reset synchronizers, so they get the crossing bound.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
