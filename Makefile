@@ -132,10 +132,11 @@ picture: $(FINAL)
 		openroad -gui -no_init -exit scripts/picture.tcl
 
 # Sign-off
-# Release 1.3 is release 1.2's base with ECO 1. The base is built and judged by its own configuration, with the
-# floorplan check on its placed database and its digest against release 1.2's. The ECO build is judged by the ECO's
-# configuration and every project script runs on the ECO'd layout. Every check runs even when one before it fails;
-# the target fails at the end if any of them did, and names them.
+# Release 1.3 is release 1.2's base with ECO 1, and release 2.0 is the 1.25 GHz grade. The patched copies are written
+# first, then the base with ECO 1 and the grade build side by side on their own pinned threads. The base is judged by
+# its own configuration, with the floorplan check on its placed database and its digest against release 1.2's. The
+# ECO build and the grade are judged by their configurations and every project script runs on their layouts. Every
+# check runs even when one before it fails; the target fails at the end if any of them did, and names them.
 BASE_CHECKS = \
 	"$(OPENROAD) scripts/check_floorplan.tcl" \
 	"scripts/base_digest.sh $(FINAL) $(BUILD)/jerez_bis.gds $(BUILD)/base_layers && \
@@ -151,8 +152,15 @@ ECO1_CHECKS = \
 	"$(ECO1_ENV) SPARE_INPUT=$(ECO1_FINAL) SPARE_TAKEN=$(ECO1)/eco1_taken.txt $(OPENROAD) scripts/spare_report.tcl" \
 	"$(MAKE) eco1-digest" \
 	"$(MAKE) eco1-masks"
-signoff: all eco1
+signoff:
+	@$(MAKE) --no-print-directory eco1-source grade-source
+	@mkdir -p $(BUILD)/logs $(GRADE)/logs
 	@failed=""; \
+	echo "== builds: release 1.2's base with ECO 1, and the grade, side by side"; \
+	$(MAKE) --no-print-directory all eco1 > $(BUILD)/logs/make_signoff.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory -o $(ECO1)/src/.applied grade > $(GRADE)/logs/make_signoff.log 2>&1 & grade=$$!; \
+	wait $$base || { failed="$$failed build"; tail -20 $(BUILD)/logs/make_signoff.log; }; \
+	wait $$grade || { failed="$$failed grade-build"; tail -20 $(GRADE)/logs/make_signoff.log; }; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \
 	for check in $(BASE_CHECKS); do \
 		echo "== $$check"; sh -c "$$check" || failed="$$failed [$$check]"; \
@@ -160,6 +168,8 @@ signoff: all eco1
 	signoff run $(ECO1_CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff-eco1"; \
 	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
 	echo "== make handoff"; $(MAKE) handoff || failed="$$failed handoff"; \
+	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff-grade"; \
+	$(MAKE) grade-checks || failed="$$failed grade-checks"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
 # Project scripts on the ECO'd layout

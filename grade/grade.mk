@@ -29,7 +29,8 @@ $(GRADE)/stamps/%.sha: FORCE
 
 $(GRADE)/stamps/grade_synth.sha: | $(GRADE)/src/.applied
 
-.PHONY: grade-source grade-synth grade-place grade-grt grade-route grade-final grade-gds
+.PHONY: grade-source grade-synth grade-place grade-grt grade-route grade-final grade-gds grade-views grade \
+	grade-digest grade-checks grade-picture
 
 grade-source: $(GRADE)/src/.applied $(GRADE)/design.json
 grade-synth: $(GRADE)/1_synth.v
@@ -60,18 +61,84 @@ $(GRADE)/1_synth.v: $(GRADE)/stamps/grade_synth.sha
 # Layout
 # Release 1.2's stages on the grade's folder. The netlist is taken as it is (-o), and the constraints are the
 # grade's, both for the stages (SDC_FILE) and in every stage's input stamp (SETUP).
-GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE)/1_synth.v BUILD=$(GRADE) SETUP="$(GRADE_SETUP)" \
-	SDC_FILE=grade/func.sdc NUM_THREADS=$(GRADE_THREADS) ROUTE_THREADS=$(GRADE_ROUTE_THREADS)
+# The repair stage is the grade's own (grade/repair.tcl), and that make takes its database as it is too.
+GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE)/1_synth.v -o $(GRADE)/5_repair.odb BUILD=$(GRADE) \
+	SETUP="$(GRADE_SETUP)" SDC_FILE=grade/func.sdc NUM_THREADS=$(GRADE_THREADS) ROUTE_THREADS=$(GRADE_ROUTE_THREADS)
 
 grade-place: $(GRADE)/1_synth.v
 	$(GRADE_MAKE) place
-grade-grt: $(GRADE)/1_synth.v
+
+INPUTS_grade_repair = grade/repair.tcl flow/canonical_order.tcl $(GRADE_SETUP) $(GRADE)/4_place.odb
+$(GRADE)/stamps/grade_repair.sha: | grade-place
+
+$(GRADE)/5_repair.odb: $(GRADE)/stamps/grade_repair.sha
+	BUILD_DIR=$(GRADE) SDC_FILE=grade/func.sdc NUM_THREADS=$(GRADE_THREADS) openroad -no_init -threads $(GRADE_THREADS) \
+		-exit grade/repair.tcl > $(GRADE)/logs/5_repair.log 2>&1 || (tail -20 $(GRADE)/logs/5_repair.log; exit 1)
+
+grade-grt: $(GRADE)/5_repair.odb
 	$(GRADE_MAKE) grt
-grade-route: $(GRADE)/1_synth.v
+grade-route: $(GRADE)/5_repair.odb
 	$(GRADE_MAKE) route
-grade-final: $(GRADE)/1_synth.v
+grade-final: $(GRADE)/5_repair.odb
 	$(GRADE_MAKE) final
-grade-gds: $(GRADE)/1_synth.v
+grade-gds: $(GRADE)/5_repair.odb
 	$(GRADE_MAKE) gds
+
+# Hand-off constraints and views
+# flow/handoff_sdc.tcl reads its templates from constraints/, so it runs in a folder of the grade's build whose
+# constraints/ holds the grade's templates and whose flow/ is the project's. The views are then written by release
+# 1.2's rules from these constraints, which that make takes as they are.
+GRADE_HANDOFF_SDC = $(GRADE)/views/handoff_func.sdc $(GRADE)/views/handoff_shift.sdc
+INPUTS_grade_handoff_sdc = flow/handoff_sdc.tcl grade/handoff_func.sdc.in grade/handoff_shift.sdc.in $(GRADE_SETUP) \
+	$(GRADE_FINAL) $(GRADE)/10_final.spef
+$(GRADE)/stamps/grade_handoff_sdc.sha: | grade-final
+
+$(GRADE_HANDOFF_SDC) &: $(GRADE)/stamps/grade_handoff_sdc.sha
+	@rm -rf $(GRADE)/handoff_tree
+	@mkdir -p $(GRADE)/handoff_tree/constraints $(GRADE)/logs
+	@ln -s $(abspath flow) $(GRADE)/handoff_tree/flow
+	@cp grade/handoff_func.sdc.in grade/handoff_shift.sdc.in $(GRADE)/handoff_tree/constraints/
+	cd $(GRADE)/handoff_tree && BUILD_DIR=$(abspath $(GRADE)) NUM_THREADS=$(GRADE_THREADS) \
+		openroad -no_init -threads $(GRADE_THREADS) -exit flow/handoff_sdc.tcl > $(abspath $(GRADE))/logs/handoff_sdc.log \
+		2>&1 || (tail -20 $(GRADE)/logs/handoff_sdc.log; exit 1)
+	sed -i 's|from constraints/handoff_\(func\|shift\).sdc.in|from grade/handoff_\1.sdc.in|' $(GRADE_HANDOFF_SDC)
+
+grade-views: $(GRADE_HANDOFF_SDC)
+	$(GRADE_MAKE) $(foreach file,$(GRADE_HANDOFF_SDC),-o $(file)) views
+
+# The grade's layout, GDS and views
+grade: grade-source grade-gds grade-views
+
+# Project scripts on the grade
+# The grade's base-layer digest is compared with its committed one (views/grade/base_layers), as release 1.2's is.
+GRADE_ENV = BUILD_DIR=$(GRADE) CHECK_DIR=$(GRADE)/checks SDC_FILE=grade/func.sdc NUM_THREADS=$(NUM_THREADS)
+GRADE_CHECKS = \
+	"$(GRADE_ENV) $(OPENROAD) scripts/check_floorplan.tcl" \
+	"$(GRADE_ENV) CLOCK_INPUT=$(GRADE_FINAL) $(OPENROAD) scripts/clock_report.tcl" \
+	"$(GRADE_ENV) scripts/scan_shift.sh $(GRADE_FINAL) $(GRADE)/scan_chains.txt" \
+	"$(GRADE_ENV) scripts/reset_xcheck.sh $(GRADE)/design.json" \
+	"$(GRADE_ENV) scripts/reset_edges.sh $(GRADE)/design.json" \
+	"$(GRADE_ENV) STATS_INPUT=$(GRADE_FINAL) $(OPENROAD) scripts/cell_stats.tcl" \
+	"$(GRADE_ENV) POWER_INPUT=$(GRADE_FINAL) DESIGN_JSON=$(GRADE)/design.json POWER_PERIOD_NS=0.8 \
+		$(OPENROAD) scripts/power.tcl" \
+	"$(GRADE_ENV) SPARE_INPUT=$(GRADE_FINAL) $(OPENROAD) scripts/spare_report.tcl" \
+	"tests/grade_output_test.sh $(GRADE)/src/rtl" \
+	"$(MAKE) grade-digest"
+
+grade-checks: grade
+	@failed=""; \
+	for check in $(GRADE_CHECKS); do \
+		echo "== $$check"; sh -c "$$check" || failed="$$failed [$$check]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
+
+grade-digest: grade-gds
+	scripts/base_digest.sh $(GRADE_FINAL) $(GRADE)/jerez_bis.gds $(GRADE)/base_layers
+	scripts/base_compare.sh views/grade/base_layers $(GRADE)/base_layers
+
+# Routed picture with the spare islands
+grade-picture: grade-final
+	QT_QPA_PLATFORM=offscreen DB=$(GRADE_FINAL) PICTURE=$(GRADE)/reports/layout.png \
+		openroad -gui -no_init -exit scripts/picture.tcl
 
 endif
