@@ -123,6 +123,7 @@ GRADE_CHECKS = \
 		$(OPENROAD) scripts/power.tcl" \
 	"$(GRADE_ENV) SPARE_INPUT=$(GRADE_FINAL) $(OPENROAD) scripts/spare_report.tcl" \
 	"tests/grade_output_test.sh $(GRADE)/src/rtl" \
+	"tests/first_bin_probe.sh $(GRADE)/src" \
 	"$(MAKE) grade-digest"
 
 grade-checks: grade

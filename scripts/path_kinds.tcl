@@ -50,7 +50,7 @@ if {$stage eq "grt"} {
 # KINDS_OFFSETS names a table of scripts/clock_offsets.tcl. Each clock gate and SRAM clock pin takes its offset as
 # an ideal clock latency, by name; a gate that the table lacks takes the median of the table's gates. Every other
 # clock pin on clk is held at 0, as the tree balances the registers to the mean.
-set offsets_note "ideal clocks"
+set offsets_note [expr {$stage eq "grt" ? "propagated clocks, before repair" : "ideal clocks"}]
 if {[info exists ::env(KINDS_OFFSETS)] && $::env(KINDS_OFFSETS) ne ""} {
     if {$stage ne "place"} {
         error "clock offsets apply to a placed design only"

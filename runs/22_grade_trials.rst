@@ -1,0 +1,100 @@
+The 1.25 GHz grade: trials and the first routed build
+=====================================================
+
+The grade is release 1.3's function at ``clk`` 0.800 ns on release 1.2's outline, pins and spare islands (design
+plan, The 1.25 GHz grade). Each trial below was synthesized and placed from the grade's copy of the sources with the
+grade's constraints, and judged at placement by ``scripts/path_kinds.tcl`` and ``scripts/power.tcl``. Grade-1 is the
+trial of the committed sources that went on to the clock tree, global and detailed routing.
+
+Trials at placement
+-------------------
+
+All slacks are setup at SS in ps, with the placement estimate of the wires. "Offsets" is the table of
+``scripts/clock_offsets.tcl`` from route-16's release 1.2 database: clock gates 97 to 125 ps and SRAM clock pins 23 to
+46 ps ahead of the mean register arrival (478.1 ps). Power is standard-cell power at TT over the bench's windows, with
+the placement estimate and no clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 14 22
+
+   * - Trial
+     - Sources and synthesis
+     - Worst, ideal clocks
+     - Worst, offsets
+     - Full / partial load (mW)
+   * - release 1.2
+     - route-16's placed base at 0.909 ns, for scale
+     - +82.2 (FFT stage 3 adder)
+     - +74.8 (FFT to a bank's write mask)
+     - 25.604 / 14.287 (55.8%)
+   * - t1
+     - registered ready, lane sum edge, mapping target 800 ps
+     - +6.1 (FFT stage 4 adder)
+     - not run
+     - 26.629 / 16.006 (60.1%)
+   * - t2
+     - t1 and two-operand butterfly sums
+     - -14.4 (W128 twiddle sum)
+     - -14.4
+     - 26.686 / 16.028 (60.1%)
+   * - t3b
+     - t2 and the twiddle sums of four compressed to two
+     - +20.6 (FFT stage 5 delay count)
+     - +20.6
+     - 26.751 / 16.030 (59.9%)
+   * - t3c
+     - t3b, FFT and lanes mapped without ABC's rewriting at 450 and 600 ps
+     - placement diverged
+     -
+     -
+   * - grade-1
+     - t3b without the butterfly change (the committed sources)
+     - -0.2 (stage 3 adder)
+     - -0.2
+     - 26.670 / 16.011 (60.0%)
+
+The ready path no longer sets anything. On release 1.2 at 0.909 ns ``out0_ready`` reached a word clock gate with
++81.5 ps on the offsets table, about -28 ps at 0.800 ns before the wires. On every trial it reaches only
+``output0.taken`` with +285 to +290 ps.
+
+The FFT's butterfly adders are ripple carries of majority gates whatever the RTL says. ABC's default script rewrites
+the logic for area before it maps, and the sum of two operands that t2 wrote out for a parallel-prefix adder came out
+as the same chain of 14 ``MAJx2`` (734 ps from clock to D at stage 4, slack +6.5). A target of 520 ps for the FFT
+units alone changed nothing, because ABC estimated the chain at 579 ps and could not meet the target without
+restructuring. Mapped without the rewriting (t3c), the stage logic took 300 ps but 46% more area, the design grew by
+3,650 cells, and global placement did not converge (HPWL 387,000 um against 223,000). The twiddle multipliers' final
+sum of four partial products mapped to a ripple too (-14.4 ps on t2), and compressing them to two first gave +24 ps.
+The butterfly change brought nothing and was taken out again.
+
+Global placement of the grade depends on the thread count. At six threads t2's second timing-driven pass took the
+wire length from 208,000 to 6,300,000 um and never converged; at eight threads the same inputs placed in ten minutes.
+The grade's stages are pinned to eight threads.
+
+Grade-1 missed the placement gate (0 ps with the offsets) by 0.2 ps on one path, ``fft.w128.out_im[0]`` to
+``fft.stage3.out_im[14]``. The repair stage then met the 20 ps margin by 78 threshold swaps (+20.4 ps), and the build
+went on to global route to be judged there.
+
+Repair stage
+------------
+
+Release 1.2's repair stage bounds setup repair at 0.70 utilization, and it stopped grade-1 at once::
+
+    [INFO RSZ-0051] Resized 78 instances: 0 up, 0 up match, 0 down, 78 VT
+    [ERROR RSZ-0025] max utilization reached.
+
+The resizer holds the macros' area against the rows' area, 11,586 against 13,854 um2, so the bound is exceeded before
+any repair. The same call with 0.90 stopped the same way. Release 1.2 met the 20 ps margin at placement and never
+entered this repair. The grade's repair stage (``grade/repair.tcl``) is release 1.2's without the bound on setup
+repair.
+
+Global route
+------------
+
+Before repair, on the global route of the clock tree's database (``scripts/path_kinds.tcl`` on ``7_cts.odb``):
+
+.. literalinclude:: 22_grade_grt_kinds.txt
+
+Every kind is within the -40 ps gate and no layer overflowed (M2 57%, M3 48%). The stage's two rounds of repair ended
+at +5.0 ps setup and +15.0 ps hold on the routed estimate, and detailed routing started from there. Trial t3b, the same
+sources with the butterfly change, read -16.2 ps before repair and +5.0 ps after.
