@@ -98,3 +98,46 @@ Before repair, on the global route of the clock tree's database (``scripts/path_
 Every kind is within the -40 ps gate and no layer overflowed (M2 57%, M3 48%). The stage's two rounds of repair ended
 at +5.0 ps setup and +15.0 ps hold on the routed estimate, and detailed routing started from there. Trial t3b, the same
 sources with the butterfly change, read -16.2 ps before repair and +5.0 ps after.
+
+Power at global route
+---------------------
+
+``scripts/power.tcl`` on the global-route databases, with the clock tree and the global-route estimate of the wires
+(mW at TT, standard cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Database and bench period
+     - Full load
+     - Partial load
+     - Idle
+     - Partial / full
+   * - release 1.2 (route-16), bench at 0.909 ns
+     - 33.188
+     - 19.433
+     - 1.346
+     - 58.6%
+   * - release 1.2 (route-16), bench at 0.800 ns
+     - 34.788
+     - 21.530
+     - 1.511
+     - 61.9%
+   * - grade-1, bench at 0.800 ns
+     - 35.258
+     - 21.999
+     - 1.543
+     - 62.4%
+
+Full load is well inside the energy aim (40.5 mW), and idle inside 15%. The partial-load ratio is over 60%, and
+almost all of the rise comes from the bench's period, not from the grade's changes: release 1.2's own layout
+reads 61.9% with the bench at 0.800 ns. The configuration on ``pclk`` takes the same time at either period, so at
+0.800 ns the steady state starts about 660 cycles later in the run, and the power windows (5,174 to 7,119 ns at full
+load, 5,377 to 6,913 at partial) hold other blocks of the bench's data. At partial load the grade draws what release
+1.2 draws scaled by 1.136 (21.999 against 22.076 mW), but at full load it draws 6.5% less than that (35.258 against
+37.702), mostly in the FFT (9.226 against 10.444) and in other logic. By unit at partial load, what does not scale
+with load did not grow against release 1.2 scaled to 1.25 GHz: FFT 9.570 against 9.883, clock tree above the gates
+1.174 against 1.110, always-clocked registers 0.162 against 0.162. The grade's own additions at partial load are the
+lane sum (+0.076), the output units (+0.038) and the crossbar (+0.051). The ratio stays open at the routed figure,
+with this cause.
