@@ -101,7 +101,7 @@ $(GRADE_HANDOFF_SDC) &: $(GRADE)/stamps/grade_handoff_sdc.sha
 	cd $(GRADE)/handoff_tree && BUILD_DIR=$(abspath $(GRADE)) NUM_THREADS=$(GRADE_THREADS) \
 		openroad -no_init -threads $(GRADE_THREADS) -exit flow/handoff_sdc.tcl > $(abspath $(GRADE))/logs/handoff_sdc.log \
 		2>&1 || (tail -20 $(GRADE)/logs/handoff_sdc.log; exit 1)
-	sed -i 's|from constraints/handoff_\(func\|shift\).sdc.in|from grade/handoff_\1.sdc.in|' $(GRADE_HANDOFF_SDC)
+	sed -i -E 's#from constraints/handoff_(func|shift)\.sdc\.in#from grade/handoff_\1.sdc.in#' $(GRADE_HANDOFF_SDC)
 
 grade-views: $(GRADE_HANDOFF_SDC)
 	$(GRADE_MAKE) $(foreach file,$(GRADE_HANDOFF_SDC),-o $(file)) views
