@@ -24,6 +24,65 @@ route-13's, and its clock report, power figures, spare report, LEF check and vie
 Route-14 is the layout of release 1.2 (tag release-1.2). Figures of release 1.1 name route-11, the layout of release
 1.1 (tag release-1.1), and figures of release 1.0.1 name route-7 or route-8, which repeats route-7's figures.
 
+The 1.25 GHz grade (release 2.0, not yet released)
+==================================================
+
+The grade is a second speed grade of the block, with ``clk`` at 0.800 ns (1.25 GHz) at SS and release 1.3's
+function. It is a drop-in for the 1.1 GHz part: the same cell name, outline, keep-out, pins and LEF, and the same
+cycle behaviour at the ports. Its figures come from grade-1, the grade's first routed build, which passed sign-off
+with ``signoff/jerez_bis_1250.toml`` (runs/22). Grade-1 is not yet rebuilt by a clean ``make signoff``, and two of its
+aims are open (clock insertion and the partial-load ratio), so this section is for planning the top only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.1 GHz part (release 1.3)
+     - 1.25 GHz grade (grade-1)
+   * - ``clk`` in func; ``pclk``; shift
+     - 0.909 ns; 5 ns; 10 ns
+     - 0.800 ns; 5 ns; 10 ns
+   * - Port budgets outside the block
+     - ``in_`` 410 ps, ``out0_`` and ``out1_`` 360 ps, ``apb_`` 2.5 ns
+     - the same
+   * - Mean ``clk`` arrival at the registers, SS / TT / FF (views, nominal)
+     - 438.8 / 327.7 / 264.0 ps (route-13, the tree that release 1.3 keeps)
+     - 447.1 / 332.0 / 265.8 ps
+   * - Mean ``pclk`` arrival, SS / TT / FF
+     - 273.7 ps at SS (route-13)
+     - 247.9 / 184.4 / 147.9 ps
+   * - Timing views
+     - ``views/eco1/``
+     - ``views/grade/`` (SS, TT, FF, each written in a session of its own)
+   * - LEF abstract
+     - release 1.2's
+     - release 1.2's, byte for byte
+   * - Cell power at TT, full / partial / idle
+     - 34.03 / 19.99 / 1.56 mW (route-16)
+     - 36.15 / 22.61 / 1.78 mW
+   * - Static drop at full load, VDD / VSS
+     - 0.89% / 1.05% (route-13)
+     - 1.50% / 1.20%
+   * - Setup at SS, hold at FF, clk port skew at SS
+     - +25.5 ps, +6.5 ps, 22.5 ps (route-15)
+     - +12.3 ps, +5.9 ps, 17.4 ps
+
+The top re-simulates with release 1.3's reference: the grade's function, model and cases are release 1.3's, and
+the bench passes unchanged at 0.800 ns. The macro power for a top's drop analysis scales with the clock, 1.7 mW for
+each register file and 4.55 mW for each coefficient bank.
+
+Output side
+-----------
+
+``out0_ready`` and ``out1_ready`` now reach only a register. Each stream has one more entry of storage, two port
+registers in front of its 16-word FIFO, and the output pins are driven by a two-to-one multiplexer of those registers
+whose select is the registered transfer. Valid/ready is exact and unchanged: a bin stays offered until the edge that
+takes it, and none is offered twice, lost or sent after ready falls. The first bin of a group reaches the port 9
+cycles after its bank read (8 on release 1.3), within the 11 of the fixed-latency slot. The output paths meet the 360 ps
+budget with 41 ps to spare at SS (``output0.taken`` to ``out0_data[24]``), and the ready inputs had 144 ps to spare on
+the global route before repair.
+
 Changes from release 1.2
 ========================
 

@@ -141,3 +141,75 @@ with load did not grow against release 1.2 scaled to 1.25 GHz: FFT 9.570 against
 1.174 against 1.110, always-clocked registers 0.162 against 0.162. The grade's own additions at partial load are the
 lane sum (+0.076), the output units (+0.038) and the crossbar (+0.051). The ratio stays open at the routed figure,
 with this cause.
+
+Detailed routing, ECO and sign-off
+----------------------------------
+
+Grade-1 routed in 1 h 7 min on eight threads (8 CPU hours, peak 20 GB), with CI running beside it for part of the
+time. The first iteration left 14,176 markers (release 1.2's route-16: 13,836) and the sixth none. The scripted hold
+ECO swapped 8 cells, and the final database reads +12.3 ps of setup on the stage's own estimate. The views are written
+by release 1.2's ``flow/views.tcl`` from the grade's hand-off constraints, and the LEF abstract is byte for byte release
+1.2's (``cmp``).
+
+``signoff run signoff/jerez_bis_1250.toml -j 8 --record --out build/signoff/grade1_record`` on grade-1 (its views and
+digest committed from the same build)::
+
+    PASS  slack        42 of 42 items passed, 124 s
+    PASS  clocks       16 of 16 items passed, 243 s
+    PASS  power        4 of 4 items passed, 440 s
+    PASS  ir           2 of 2 items passed, 614 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jerez_bis_1250: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.2 (route-13) at 0.909 ns
+     - Grade-1 at 0.800 ns
+   * - setup at SS, func
+     - +25.9 ps
+     - +12.3 ps, ``ingest.ring.ring/rdata_out[45]`` to ``fft.stage1.out_re[13]``
+   * - output setup at SS
+     -
+     - +41.0 ps, ``output0.taken`` to ``out0_data[24]``
+   * - hold at FF
+     - +6.4 ps
+     - +5.9 ps, ``scan_in[4]`` to a stage 2 delay word's SI
+   * - clk port skew at SS
+     - 18.1 ps (limit 45.5)
+     - 17.4 ps (limit 40)
+   * - static drop at full load
+     - 0.89% VDD, 1.05% VSS
+     - 1.50% VDD, 1.20% VSS
+   * - clk at SS over the registers (``scripts/clock_report.tcl``)
+     - 422.0 to 475.6 ps, skew 53.6 ps
+     - 449.3 to 509.2 ps, skew 59.9 ps
+   * - cells at synthesis, routed
+     - 44,746, 50,154
+     - 45,237, 50,393
+   * - SLVT share, gated flops
+     - 0.9%, 98.5%
+     - 1.0%, 98.6%
+   * - cell power at TT, full / partial / idle
+     - 34.031 / 19.994 / 1.564 mW (release 1.3, route-16)
+     - 36.148 / 22.607 / 1.777 mW
+   * - partial and idle against full load
+     - 58.8%, 4.6%
+     - 62.5%, 4.9%
+
+Every other project script passed on grade-1 (``make grade-checks``): the floorplan check, scan shift through the
+eight chains (9,884 bits, no mismatch), the four-state reset, the reset edges, cell statistics, the spare report, the
+output unit's testbench, the first-bin probe (9 cycles) and the base-layer comparison with the committed digest. The
+power script failed on the partial-load ratio, as it should at 62.5%.
+
+Two aims are missed on grade-1. The latest ``clk`` register sink at SS is 509.2 ps against 500 (release 1.2's tree
+stage on 151 more flops and the grade's new placement); the tree stage is release 1.2's and was not tried otherwise.
+The partial-load ratio is 62.5% against 60%. At final, what does not scale with load stays close to release 1.3
+scaled by 1.136: FFT 9.530 against 9.831 mW at partial load, clock tree above the gates 1.403 against 1.348, registers
+clocked every cycle 0.161 against 0.162, while full load is 36.148 against 38.659 mW. As at global route, the bench's
+window at 0.800 ns gives release 1.2's own layout 61.9%, so the aim can't be met by the design alone with this bench.
+
+Not run on grade-1: ``make signoff`` in one pass from a clean checkout with all three configurations, and the
+``--release`` run.

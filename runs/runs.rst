@@ -298,6 +298,47 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - pass
      - 7,754 (cells, spares included)
      - 50,154
+   * - t1 (1.25 GHz grade trial, runs/22)
+     - 244f7e2, eco/eco1.patch and the grade's first patch
+     - placement, ideal clocks
+     - +6.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,586 (design area)
+     - 45,161 at synthesis
+   * - t3b (grade trial, runs/22)
+     - as t1, with the twiddle sums compressed
+     - global route before repair, after repair
+     - -16.2, +5.0
+     - not recorded
+     - -3.1, +15.0
+     - 0
+     - not run
+     - 12,203 (after the tree)
+     - 45,274 at synthesis
+   * - t3c (grade trial, runs/22)
+     - as t3b, FFT and lanes mapped without ABC's rewriting
+     - placement, diverged (HPWL 387,000 um)
+     - -733 (coef)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 12,037 (design area)
+     - 48,929 at synthesis
+   * - grade-1 (the grade's first routed build, runs/22)
+     - 244f7e2, eco/eco1.patch and grade/grade.patch of 78f5fd8
+     - sign-off (--record), SIGNOFF PASS
+     - +12.3
+     - 0
+     - +5.9
+     - 0 (global route)
+     - pass
+     - 7,817 (cells)
+     - 50,393
+
 eco-1 was judged by signoff's logic, timing, layout and deck checks only: hold -2.8 ps on 2 endpoints, and LVS fails on
 four M2 shapes missing from its GDS (runs/05).
 
@@ -305,6 +346,6 @@ try-1 is recorded in runs/07, route-2 in runs/08, the tree trials in runs/09, ro
 the release run of route-4 in runs/12; route-5 and the routing trials p1 and g1 are in runs/13; the order and
 mirroring probes can-1 to can-5, build A, route-6 and trial g2 are in runs/14; route-7, the fresh build that passed sign-off, is in runs/15, and route-8 with the release run of release 1.0.1 in
 runs/16; the 1.1 clock trials a1 to a3, route-9 and route-10 are in runs/17, route-11 with the release run
-of release 1.1 in runs/18, route-12 in runs/19, route-13 and route-14 with the release run of release 1.2 in runs/20, and route-15 and route-16 with the release run of release 1.3 in runs/21.
+of release 1.1 in runs/18, route-12 in runs/19, route-13 and route-14 with the release run of release 1.2 in runs/20, and route-15 and route-16 with the release run of release 1.3 in runs/21. The 1.25 GHz grade's trials t1 to t3c and grade-1 are in runs/22.
 Route-2's hold figure is after the scripted ECO (2 swaps), route-3's after 18 swaps, route-3b's after 58 and route-4's
 after 6, route-5's after 10, route-6's after 8.

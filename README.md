@@ -17,6 +17,22 @@ doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 ## Status
 
+Release 2.0, the 1.25 GHz grade (`clk` at 0.800 ns at SS, a drop-in for the 1.1 GHz part with release 1.3's
+function), is in progress and not released. Its plan is in doc/plan.rst (The 1.25 GHz grade), its review rows are G1
+to G9 in doc/design_review.rst, and its trials and first routed build (grade-1) are in runs/22. The grade's sources are release 1.2's RTL
+with `eco/eco1.patch` and `grade/grade.patch` (a registered ready with two port registers and 18 credits, one more
+lane-sum edge, the twiddle sums compressed), its own constraints, synthesis target and repair stage in `grade/`, and
+`signoff/jerez_bis_1250.toml` with the locked limits. Grade-1, its first routed build (stage inputs of commit
+78f5fd8), ended `signoff run signoff/jerez_bis_1250.toml --record` with `SIGNOFF PASS jerez_bis_1250: 30 passed`:
+setup +12.3 ps at SS, hold +5.9 ps at FF, clk port skew 17.4 ps (limit 40), drop 1.50% and 1.20%, the LEF byte for
+byte release 1.2's, the first bin 9 cycles after its bank read (limit 11), 128 cycles a block. Its views and
+base-layer digest are in `views/grade/` and its record rows in runs/signoff.csv. Two aims are missed and open: the
+latest clk register sink at SS is 509.2 ps (aim 500), and partial load is 62.5% of full load (aim 60%), where
+release 1.2's own layout reads 61.9% with the bench at 0.800 ns, because the power windows then hold other blocks of
+the bench's data (runs/22). The power script therefore fails on grade-1, and `make grade-checks` and `make signoff`
+fail with it. Release 2.0 is not tagged: the fresh `make signoff` of all three configurations in one pass and the
+`--release` run have not been run. Release 1.3 remains the signed-off block.
+
 Release 1.3 (commit afc1008, tag release-1.3, ECO 1) is the signed-off block. Its layout is route-16, and
 `signoff run signoff/jerez_bis_eco1.toml --release` at afc1008 on route-16's build ended `SIGNOFF PASS
 jerez_bis_eco1: 32 passed; not applicable: antenna, levels`, with `frozen` judged and passing (runs/21); the base
@@ -101,8 +117,10 @@ Closed:
 - The hand-off package (`make handoff`): the LEF leaves the keep-out open and matches the routed DEF, each corner's
   Liberty matches STA on the routed database, and the SDC's reference registers are taken from the routed block
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11). Release 1.2's LEF is release 1.1's byte for byte.
-- CI (`.ci/run`) runs lock, design, bench, coverage and mutants on both configurations, the database-order check, the
-  spare report and the tests of the floorplan check, the spare report and the mask list. It passed in 636 s at
+- CI (`.ci/run`) runs lock, design, bench, coverage and mutants on all three configurations, the database-order check, the
+  spare report and the tests of the floorplan check, the spare report and the mask list, and for the grade the output
+  unit's testbench, the first-bin probe, synthesis and the constraint check with its test. It passed in 1,093 s at
+  d18f8da (a fresh clone, with grade-1's detailed routing on eight threads beside it). Before the grade it passed in 636 s at
   e7b36ae (the ECO configuration's first commit), in 636 s at 06f87e5 (route-16's commit) and in 654 s at afc1008
   (release 1.3, a fresh clone of the tag), and in 661 s at 075741a (the port-skew probes after the tag). Earlier, without the ECO configuration, it passed in
   846 s at commit bcaa798, 801 s at c6c2ddf, 912 s at fe2f060, 813 s at f62e7f2, 981 s at 3f986d2, 513 s at 1805b31
@@ -112,6 +130,15 @@ Closed:
   d07c6a9 (release 1.2).
 
 Open:
+- Release 2.0 (the 1.25 GHz grade): the latest clk register sink at SS is 509.2 ps against the aim of 500 on
+  grade-1, built by release 1.2's tree stage; no other tree was tried. Partial load is 62.5% of full load against
+  60%; release 1.2's layout reads 61.9% with the bench at 0.800 ns, so the bench's windows, not the grade's changes,
+  move the ratio (runs/22), and no design change to lower it was tried. `make signoff` of all three configurations
+  in one pass from a clean checkout and the release run are not run, and no tag is set.
+- The grade's placement gate (0 ps with release 1.2's clock offsets) was missed by 0.2 ps on one FFT adder path of
+  grade-1; the repair stage took it to +20.4 ps and global route before repair read -32.8 ps (gate -40).
+- Release 1.2's repair stage stops any setup repair with RSZ-0025 at its 0.70 utilization bound, because the
+  resizer counts the macros' area against the rows; the grade uses its own copy without the bound.
 - The `clk` port skew of release 1.3 is 22.5 ps at SS against release 1.2's 18.1 (limit 45.5), because the port
   register `output1.write_pointer[2]` is clocked 4.4 ps later with an unchanged tree. The ECO net `eco1_re_a4` runs
   beside the output net of `output1`'s control-register clock gate and adds 1.15 fF of coupling to its 2.59 fF, which
@@ -171,6 +198,13 @@ Open:
 | Slew, capacitance, fanout | Liberty and 0.32 ns | met (worst slew 0.280 ns) | route-13, sign-off |
 | DRC, LVS | no error beyond a stock block's | pass, pass | route-13, sign-off |
 | Router markers, antennas | none | 0, no antenna rules in the kit | route-13, sign-off |
+| 1.25 GHz grade: setup at SS, 0.800 ns | slack >= 0 | +12.3 ps (ring read into FFT stage 1) | grade-1, sign-off |
+| 1.25 GHz grade: hold at FF | 5 ps for the top | +5.9 ps | grade-1, sign-off |
+| 1.25 GHz grade: port skew, clk | 40 ps | 17.4 ps at SS | grade-1, sign-off |
+| 1.25 GHz grade: clk at SS | at most 500 ps and 60 ps | 449.3 to 509.2 ps, skew 59.9 ps (missed, open) | grade-1, `scripts/clock_report.tcl` |
+| 1.25 GHz grade: cell power at TT | full at most 40.5 mW; idle 15%, partial 60% of full | 36.148 mW; 4.9%; 62.5% (missed, open) | grade-1, `scripts/power.tcl` |
+| 1.25 GHz grade: first bin, block rate | 11 cycles; 128 cycles a block | 9; 128 | `tests/first_bin_probe.sh`, sign-off bench |
+| 1.25 GHz grade: LEF, drop, SLVT, gated flops | release 1.2's LEF; 2%; 32%; 90% | byte for byte; 1.50% VDD, 1.20% VSS; 1.0%; 98.6% | grade-1 |
 
 Power figures are standard-cell power at TT with bench activity; the macros have typical-only Liberty, so every figure
 that includes them is an estimate. Cells and macros together draw 48.13, 29.59 and 2.47 mW at full, partial and idle
@@ -196,14 +230,16 @@ platform in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` on both configurations (after `make eco1-source`), beside the flow through global placement, then the early sign-off run, the floorplan check, the database-order check, the spare report and the tests of the floorplan check, the spare report and the mask list |
+| `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` on all three configurations (after `make eco1-source grade-source`), beside the flow through global placement, then the early sign-off run, the floorplan check, the database-order check, the spare report and the tests of the floorplan check, the spare report and the mask list; for the 1.25 GHz grade the output unit's testbench, the first-bin probe, synthesis and the constraint check with its test |
 | `make detail` | synthesis, floorplan, power grid, scan stitching, placement, repair and detailed placement |
 | `make final` / `make gds` | clock tree, global and detailed routing (about two hours on twelve threads), the hold ECO by cell swaps, fill, the final database and the GDS |
-| `make signoff` | every stage from a clean checkout and the hand-off views, then ECO 1 (`make eco1`), `signoff run` on `signoff/jerez_bis.toml` with the floorplan check and the base-layer comparison, `signoff run` on `signoff/jerez_bis_eco1.toml`, the project's scripts on the ECO'd layout (`make eco1-checks`) and `make handoff`; each check runs even after one fails, and the target fails at the end if any did |
+| `make signoff` | every configuration from a clean checkout: release 1.2's stages with the hand-off views and ECO 1 (`make all eco1`), and beside them the grade (`make grade`); then `signoff run` on `signoff/jerez_bis.toml` (release 1.2) with the floorplan check and the base-layer comparison, on `signoff/jerez_bis_eco1.toml` (release 1.3) with the project's scripts on the ECO'd layout (`make eco1-checks`) and `make handoff`, and on `signoff/jerez_bis_1250.toml` (release 2.0) with `make grade-checks`; each check runs even after one fails, and the target fails at the end if any did |
 | `make eco1` | ECO 1 on the routed base: the base checked against `views/base_layers` (the build stops on any difference), the patched copy and its netlist, spares rewired, the ECO's nets routed with every other net held, the final database, GDS and views in `build/jerez_bis/eco1` |
 | `make eco1-checks` | the project's scripts on the ECO'd layout: clock report, scan shift, four-state reset and reset edges of the patched RTL, cell statistics and spare report with the taken list, power with the patched bench, the ECO'd GDS against release 1.2's digest (`make eco1-digest`) and the mask list (`make eco1-masks`) |
 | `make handoff` | the ECO'd layout's hand-off package and its two checks, after `make signoff`; `make package` writes release 1.2's |
 | `make digest` | the base-layer digest of the routed block in `build/jerez_bis/base_layers` (`make signoff` compares it with `views/base_layers`) |
+| `make grade` | the 1.25 GHz grade in `build/jerez_bis_1250`: its patched copy (`make grade-source`: ECO 1's copy with `grade/grade.patch`), its netlist (`make grade-synth`, `grade/synth.tcl`), release 1.2's stages on its own folder with `grade/func.sdc` and its own repair stage (`make grade-place`, `grade-grt`, `grade-route`, `grade-final`, `grade-gds`, on eight threads), and its views (`make grade-views`) |
+| `make grade-checks` | the project's scripts on the grade: floorplan check, clock report, scan shift, four-state reset, reset edges, cell statistics, power at 0.8 ns, spare report, the output unit's testbench, the first-bin probe and the grade's base-layer digest against `views/grade/base_layers` (`make grade-digest`) |
 | `make eco1-source` | the patched copy of the sources for ECO 1 (release 1.3) in `build/jerez_bis/eco1/src`, and its design description for sign-off |
 | `make picture` | the routed pictures with the spare islands highlighted, with and without the wires; `make eco1-picture` the ECO'd layout with the ECO's nets |
 | `python3 model/jerez_model.py --selftest` | the reference model against numpy |
