@@ -376,13 +376,16 @@ and the project as released in 1.3. Findings G1 to G9 and where each is covered:
        ``in_ready`` would differ from the 1.1 GHz part.
      - The FFT's latency and ring timing are fixed. Its paths close by a faster structure where synthesis keeps it
        (the twiddle sums of four compressed to two), sizing and threshold swaps.
-     - The grade's bench runs (all twelve pass at 0.8 ns, ``flow`` among them); the trials' path-kind tables
+     - The grade's bench runs (all twelve pass at 0.8 ns, ``flow`` among them, in sign-off on grade-1); the trials'
+       path-kind tables (runs/22). Grade-1 signed off at +12.3 ps, its worst path the ring read into stage 1.
    * - G3
      - S
      - The partial-load ratio is 58.8%, so about 1.2 mW that does not scale with load can be added at 1.25 GHz before
        it passes 60%, and an upsized or faster-mapped FFT alone can spend it.
      - The power script runs beside timing on every trial, and FFT changes that add no switching come first.
-     - ``scripts/power.tcl`` on each trial's placed database (run record of the grade)
+     - ``scripts/power.tcl`` on each trial's placed database and on grade-1 (runs/22). What does not scale with
+       load stays within 0.3 mW of release 1.3 scaled to 1.25 GHz, but the partial-load ratio is 62.5%, open: the
+       bench's windows at 0.800 ns give release 1.2's own layout 61.9%.
    * - G4
      - S
      - A placement gate of -40 ps accepts trials that can't close, since release 1.2 lost about 123 ps from
@@ -390,18 +393,20 @@ and the project as released in 1.3. Findings G1 to G9 and where each is covered:
        -94 ps with its gate clocked early.
      - Ideal-clock setup at placement +80 ps or better, or 0 or better with the known clock offsets, then global
        route before repair -40 ps or better by kind of path with no overflow, before detailed routing.
-     - ``scripts/path_kinds.tcl`` with and without ``scripts/clock_offsets.tcl``'s table, on every trial
+     - ``scripts/path_kinds.tcl`` with and without ``scripts/clock_offsets.tcl``'s table, on every trial (runs/22).
+       Grade-1 missed the placement gate by 0.2 ps on one FFT path and met the global-route gate (-32.8 ps, no
+       overflow).
    * - G5
      - m
      - The energy aim of 40.6 mW allowed 5.1% more energy per block (34.0 x 0.909 / 0.800 x 1.05 = 40.56).
      - 40.5 mW.
-     - The release record of the grade
+     - Grade-1: 36.148 mW at full load (runs/22)
    * - G6
      - m
      - The integration note was to say how many bins arrive after ready falls. With exact valid/ready none do, and a
        design built to that wording would fail the locked bench.
      - The note gives what changes: ready reaches only a register, one more entry of storage, the protocol exact.
-     - Integration notes for 2.0 (open)
+     - Integration notes, The 1.25 GHz grade (from grade-1; release 2.0 open)
    * - G7
      - m
      - CI checked only the grade's function, so a grade SDC entry that matches nothing or an unconstrained endpoint
@@ -410,7 +415,8 @@ and the project as released in 1.3. Findings G1 to G9 and where each is covered:
        own, every functional endpoint must be constrained, clk and pclk defined.
      - ``.ci/run`` (``scripts/check_constraints.tcl`` on both modes; ``tests/check_constraints_test.sh`` fails a
        lookup with one unknown port in a list, a missing output budget and a missing clock). Release 1.2's lookup
-       check passes a list with one unknown name, which only warns; the grade's check fails it.
+       check passes a list with one unknown name, which only warns; the grade's check fails it. CI passed in 1,093 s
+       at d18f8da.
    * - G8
      - m
      - The grade was to be signed off by a target of its own, while ``make signoff`` must rebuild every level and

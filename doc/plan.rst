@@ -1048,8 +1048,8 @@ Fixed latency
      -
      - saturate into a port register or the FIFO
 
-The first bin takes 9 of the 11 cycles, and the RTL's first-bin assertion (12 edges from the read to the port) runs
-in every bench run.
+The first bin takes 9 of the 11 cycles. The RTL's first-bin assertion runs in every bench run, and
+``tests/first_bin_probe.sh`` measures the cycles from each idle bank read to the port in three runs.
 
 Registered ready and credits
 ----------------------------
