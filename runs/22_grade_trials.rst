@@ -205,7 +205,11 @@ output unit's testbench, the first-bin probe (9 cycles) and the base-layer compa
 power script failed on the partial-load ratio, as it should at 62.5%.
 
 Two aims are missed on grade-1. The latest ``clk`` register sink at SS is 509.2 ps against 500 (release 1.2's tree
-stage on 151 more flops and the grade's new placement); the tree stage is release 1.2's and was not tried otherwise.
+stage on 151 more flops and the grade's new placement); the tree stage is release 1.2's and was not tried otherwise. ``scripts/clock_depth.tcl`` (placement estimate of the
+clock wires) reads where it builds up. The FFT's 3,579 gated sinks, which the other branches are padded to, take
+364 ps of tree buffers against 336 on route-16 and their first gate 31 ps against 25 (mean 490.0 against 454.2 ps),
+and the latest group is the 192 registers behind ``coef.word_gate``, whose gate takes 50 ps against 20 (mean 534.7
+against 463.6 ps). A larger gate there and a shallower FFT trunk are the first things to try.
 The partial-load ratio is 62.5% against 60%. At final, what does not scale with load stays close to release 1.3
 scaled by 1.136: FFT 9.530 against 9.831 mW at partial load, clock tree above the gates 1.403 against 1.348, registers
 clocked every cycle 0.161 against 0.162, while full load is 36.148 against 38.659 mW. As at global route, the bench's
