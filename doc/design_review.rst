@@ -415,8 +415,8 @@ and the project as released in 1.3. Findings G1 to G9 and where each is covered:
        own, every functional endpoint must be constrained, clk and pclk defined.
      - ``.ci/run`` (``scripts/check_constraints.tcl`` on both modes; ``tests/check_constraints_test.sh`` fails a
        lookup with one unknown port in a list, a missing output budget and a missing clock). Release 1.2's lookup
-       check passes a list with one unknown name, which only warns; the grade's check fails it. CI passed in 1,093 s
-       at d18f8da.
+       check passes a list with one unknown name, which only warns; the grade's check fails it. CI passed in 960 s
+       at c5925c9 and in 1,093 s at d18f8da.
    * - G8
      - m
      - The grade was to be signed off by a target of its own, while ``make signoff`` must rebuild every level and

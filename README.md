@@ -119,8 +119,9 @@ Closed:
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11). Release 1.2's LEF is release 1.1's byte for byte.
 - CI (`.ci/run`) runs lock, design, bench, coverage and mutants on all three configurations, the database-order check, the
   spare report and the tests of the floorplan check, the spare report and the mask list, and for the grade the output
-  unit's testbench, the first-bin probe, synthesis and the constraint check with its test. It passed in 1,093 s at
-  d18f8da (a fresh clone, with grade-1's detailed routing on eight threads beside it). Before the grade it passed in 636 s at
+  unit's testbench, the first-bin probe, synthesis and the constraint check with its test. It passed in 960 s at c5925c9
+  (a fresh clone with an empty HOME) and in 1,093 s at d18f8da (with grade-1's detailed routing on eight threads
+  beside it). Before the grade it passed in 636 s at
   e7b36ae (the ECO configuration's first commit), in 636 s at 06f87e5 (route-16's commit) and in 654 s at afc1008
   (release 1.3, a fresh clone of the tag), and in 661 s at 075741a (the port-skew probes after the tag). Earlier, without the ECO configuration, it passed in
   846 s at commit bcaa798, 801 s at c6c2ddf, 912 s at fe2f060, 813 s at f62e7f2, 981 s at 3f986d2, 513 s at 1805b31
