@@ -170,6 +170,7 @@ signoff:
 	echo "== make handoff"; $(MAKE) handoff || failed="$$failed handoff"; \
 	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff-grade"; \
 	$(MAKE) grade-checks || failed="$$failed grade-checks"; \
+	echo "== make grade-handoff"; $(MAKE) grade-handoff || failed="$$failed grade-handoff"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
 # Project scripts on the ECO'd layout

@@ -30,7 +30,7 @@ $(GRADE)/stamps/%.sha: FORCE
 $(GRADE)/stamps/grade_synth.sha: | $(GRADE)/src/.applied
 
 .PHONY: grade-source grade-synth grade-place grade-grt grade-route grade-final grade-gds grade-views grade \
-	grade-digest grade-checks grade-picture
+	grade-digest grade-checks grade-picture grade-handoff
 
 grade-source: $(GRADE)/src/.applied $(GRADE)/design.json
 grade-synth: $(GRADE)/1_synth.v
@@ -108,6 +108,11 @@ grade-views: $(GRADE_HANDOFF_SDC)
 
 # The grade's layout, GDS and views
 grade: grade-source grade-gds grade-views
+
+# Hand-off package of the grade, with its LEF and view checks, after its sign-off run
+GRADE_SIGNOFF_REPORT ?= build/signoff/jerez_bis_1250/report.json
+grade-handoff: grade-views
+	$(GRADE_MAKE) $(foreach file,$(GRADE_HANDOFF_SDC),-o $(file)) SIGNOFF_REPORT=$(GRADE_SIGNOFF_REPORT) package
 
 # Project scripts on the grade
 # The grade's base-layer digest is compared with its committed one (views/grade/base_layers), as release 1.2's is.

@@ -215,5 +215,9 @@ scaled by 1.136: FFT 9.530 against 9.831 mW at partial load, clock tree above th
 clocked every cycle 0.161 against 0.162, while full load is 36.148 against 38.659 mW. As at global route, the bench's
 window at 0.800 ns gives release 1.2's own layout 61.9%, so the aim can't be met by the design alone with this bench.
 
+``make grade-handoff`` wrote grade-1's hand-off package: the LEF check (0 failures against the routed DEF and the
+keep-out) and the view checks at SS, TT and FF (each Liberty against STA on the routed database, 0 failures) pass,
+and the power summary reads the sign-off report that judged this database.
+
 Not run on grade-1: ``make signoff`` in one pass from a clean checkout with all three configurations, and the
 ``--release`` run.

@@ -26,7 +26,8 @@ lane-sum edge, the twiddle sums compressed), its own constraints, synthesis targ
 78f5fd8), ended `signoff run signoff/jerez_bis_1250.toml --record` with `SIGNOFF PASS jerez_bis_1250: 30 passed`:
 setup +12.3 ps at SS, hold +5.9 ps at FF, clk port skew 17.4 ps (limit 40), drop 1.50% and 1.20%, the LEF byte for
 byte release 1.2's, the first bin 9 cycles after its bank read (limit 11), 128 cycles a block. Its views and
-base-layer digest are in `views/grade/` and its record rows in runs/signoff.csv. Two aims are missed and open: the
+base-layer digest are in `views/grade/`, its record rows in runs/signoff.csv, and `make grade-handoff` builds its
+hand-off package with the LEF and view checks passing. Two aims are missed and open: the
 latest clk register sink at SS is 509.2 ps (aim 500), and partial load is 62.5% of full load (aim 60%), where
 release 1.2's own layout reads 61.9% with the bench at 0.800 ns, because the power windows then hold other blocks of
 the bench's data (runs/22). The power script therefore fails on grade-1, and `make grade-checks` and `make signoff`
@@ -234,12 +235,13 @@ platform in `$FLOW_HOME/platforms/asap7`.
 | `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` on all three configurations (after `make eco1-source grade-source`), beside the flow through global placement, then the early sign-off run, the floorplan check, the database-order check, the spare report and the tests of the floorplan check, the spare report and the mask list; for the 1.25 GHz grade the output unit's testbench, the first-bin probe, synthesis and the constraint check with its test |
 | `make detail` | synthesis, floorplan, power grid, scan stitching, placement, repair and detailed placement |
 | `make final` / `make gds` | clock tree, global and detailed routing (about two hours on twelve threads), the hold ECO by cell swaps, fill, the final database and the GDS |
-| `make signoff` | every configuration from a clean checkout: release 1.2's stages with the hand-off views and ECO 1 (`make all eco1`), and beside them the grade (`make grade`); then `signoff run` on `signoff/jerez_bis.toml` (release 1.2) with the floorplan check and the base-layer comparison, on `signoff/jerez_bis_eco1.toml` (release 1.3) with the project's scripts on the ECO'd layout (`make eco1-checks`) and `make handoff`, and on `signoff/jerez_bis_1250.toml` (release 2.0) with `make grade-checks`; each check runs even after one fails, and the target fails at the end if any did |
+| `make signoff` | every configuration from a clean checkout: release 1.2's stages with the hand-off views and ECO 1 (`make all eco1`), and beside them the grade (`make grade`); then `signoff run` on `signoff/jerez_bis.toml` (release 1.2) with the floorplan check and the base-layer comparison, on `signoff/jerez_bis_eco1.toml` (release 1.3) with the project's scripts on the ECO'd layout (`make eco1-checks`) and `make handoff`, and on `signoff/jerez_bis_1250.toml` (release 2.0) with `make grade-checks` and `make grade-handoff`; each check runs even after one fails, and the target fails at the end if any did |
 | `make eco1` | ECO 1 on the routed base: the base checked against `views/base_layers` (the build stops on any difference), the patched copy and its netlist, spares rewired, the ECO's nets routed with every other net held, the final database, GDS and views in `build/jerez_bis/eco1` |
 | `make eco1-checks` | the project's scripts on the ECO'd layout: clock report, scan shift, four-state reset and reset edges of the patched RTL, cell statistics and spare report with the taken list, power with the patched bench, the ECO'd GDS against release 1.2's digest (`make eco1-digest`) and the mask list (`make eco1-masks`) |
 | `make handoff` | the ECO'd layout's hand-off package and its two checks, after `make signoff`; `make package` writes release 1.2's |
 | `make digest` | the base-layer digest of the routed block in `build/jerez_bis/base_layers` (`make signoff` compares it with `views/base_layers`) |
 | `make grade` | the 1.25 GHz grade in `build/jerez_bis_1250`: its patched copy (`make grade-source`: ECO 1's copy with `grade/grade.patch`), its netlist (`make grade-synth`, `grade/synth.tcl`), release 1.2's stages on its own folder with `grade/func.sdc` and its own repair stage (`make grade-place`, `grade-grt`, `grade-route`, `grade-final`, `grade-gds`, on eight threads), and its views (`make grade-views`) |
+| `make grade-handoff` | the grade's hand-off package in `build/jerez_bis_1250/handoff`, with the LEF and view checks, after its sign-off run (`GRADE_SIGNOFF_REPORT` names the report) |
 | `make grade-checks` | the project's scripts on the grade: floorplan check, clock report, scan shift, four-state reset, reset edges, cell statistics, power at 0.8 ns, spare report, the output unit's testbench, the first-bin probe and the grade's base-layer digest against `views/grade/base_layers` (`make grade-digest`) |
 | `make eco1-source` | the patched copy of the sources for ECO 1 (release 1.3) in `build/jerez_bis/eco1/src`, and its design description for sign-off |
 | `make picture` | the routed pictures with the spare islands highlighted, with and without the wires; `make eco1-picture` the ECO'd layout with the ECO's nets |
