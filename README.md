@@ -120,8 +120,8 @@ Closed:
   (`scripts/check_lef.py`, `scripts/check_views.tcl`, runs/11). Release 1.2's LEF is release 1.1's byte for byte.
 - CI (`.ci/run`) runs lock, design, bench, coverage and mutants on all three configurations, the database-order check, the
   spare report and the tests of the floorplan check, the spare report and the mask list, and for the grade the output
-  unit's testbench, the first-bin probe, synthesis and the constraint check with its test. It passed in 960 s at c5925c9
-  (a fresh clone with an empty HOME) and in 1,093 s at d18f8da (with grade-1's detailed routing on eight threads
+  unit's testbench, the first-bin probe, synthesis and the constraint check with its test. It passed in 968 s at 5d9e701
+  and in 960 s at c5925c9 (fresh clones with an empty HOME) and in 1,093 s at d18f8da (with grade-1's detailed routing on eight threads
   beside it). Before the grade it passed in 636 s at
   e7b36ae (the ECO configuration's first commit), in 636 s at 06f87e5 (route-16's commit) and in 654 s at afc1008
   (release 1.3, a fresh clone of the tag), and in 661 s at 075741a (the port-skew probes after the tag). Earlier, without the ECO configuration, it passed in
@@ -153,6 +153,9 @@ Open:
 - The ECO's routing keeps the kit's corner spacing against held wiring by its own check and a grown copy of each
   held shape that is too close, because the router keeps only the plain spacing from special wiring. Sign-off's DRC
   deck ran on 46 of the die's 228 windows on route-15, drawn by sign-off.
+- The grade's `grade/synth.tcl` and `grade/repair.tcl` repeat release 1.2's `flow/synth.tcl` and `flow/repair.tcl`
+  with one change each (the mapping target, the repair's utilization bound), because release 1.2's stage files stay
+  byte for byte.
 - The ECO's final stage repeats eleven lines of `flow/final.tcl`, which stay because sharing them would make release
   1.2's base run again.
 - Route-13 has 2,880 hold buffers against release 1.1's 1,637. The tree stage inserted 1,715 (aim at most 2,000),
