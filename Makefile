@@ -87,8 +87,9 @@ $(BUILD)/7_cts.odb: $(BUILD)/stamps/cts.sha
 $(BUILD)/8_grt.odb: $(BUILD)/stamps/grt.sha
 	$(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/8_grt.log 2>&1 || (tail -20 $(BUILD)/logs/8_grt.log; exit 1)
 
-# Detailed routing is the one stage that takes more threads.
-ROUTE_THREADS ?= 12
+# Detailed routing is the one stage that takes more threads. make signoff routes the base and the grade side by
+# side, eight threads each, on a 15-core machine.
+ROUTE_THREADS ?= 8
 $(BUILD)/9_route.odb: $(BUILD)/stamps/route.sha
 	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl \
 		> $(BUILD)/logs/9_route.log 2>&1 || (tail -20 $(BUILD)/logs/9_route.log; exit 1)

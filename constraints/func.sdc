@@ -58,6 +58,14 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
+# Link pair into the core
+# The core takes a request only while its unregistered view of alive is high, and the toggle passes one more flop,
+# so alive may be captured up to one core edge after a toggle cleared with it. These two paths are held to 400 ps,
+# clock latency ignored, so that their skew stays well below the 909 ps core period.
+set link_launch [get_cells {apb.apb_alive* apb.req_toggle*}]
+set link_capture [get_cells {handshake.sync_alive.chain[0]* handshake.sync_req.chain[0]*}]
+set_max_delay 400 -ignore_clock_latency -from $link_launch -to $link_capture
+
 # Resets
 # rst_n and presetn are asynchronous and reach only their reset synchronizers, so they get the crossing bound.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]

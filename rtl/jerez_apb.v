@@ -248,10 +248,22 @@ module jerez_apb (
         end
     end
 
-    // While in reset the bank select follows the core. The core then resumes
-    // with its own bank when it samples this copy.
+    // From the APB reset until the link is open again the bank select follows
+    // the core, so a swap sent before the reset and applied after it is
+    // still copied. The core then resumes with its own bank when it samples
+    // this copy.
+    reg select_follow;
+
     always @(posedge pclk) begin
         if (unit_reset) begin
+            select_follow <= 1'b1;
+        end else if (link_open) begin
+            select_follow <= 1'b0;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (unit_reset | select_follow) begin
             select <= select_seen;
         end else if (accepted & req_swap) begin
             select <= ~select;

@@ -152,6 +152,7 @@ module jerez_bis (
     // Front end
     wire        spec_free;
     wire        spec_busy;
+    wire        fft_begin;
     wire        fft_start;
     wire        fft_busy;
     wire        bin_valid;
@@ -198,6 +199,7 @@ module jerez_bis (
         .ring_read_enable(ring_read_enable),
         .ring_read_address(ring_read_address),
         .ring_read_data(ring_read_data),
+        .fft_begin(fft_begin),
         .fft_start(fft_start),
         .fft_busy(fft_busy),
         .bin_valid(bin_valid),
@@ -338,6 +340,7 @@ module jerez_bis (
         .fft_busy(fft_busy),
         .spec_busy(spec_busy),
         .fft_start(fft_start),
+        .fft_begin(fft_begin),
         .open_load(open_load),
         .open_select(open_select),
         .lane_coef0(lane_coef0),

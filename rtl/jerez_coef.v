@@ -1,7 +1,8 @@
 // Coefficient store. Two banks, C0 and C1: the scheduler reads the bank its block was given, and a commit writes
 // the other one (the shadow) while no swap is pending, so a macro never sees a read and a write in one cycle.
-// A swap request toggles next_select, which the FFT samples into each block, and active follows when the scheduler
-// begins such a block, or at once when no block is in flight.
+// A swap request toggles next_select, which the FFT samples into each block on the edge that decides its start,
+// and active follows when the scheduler begins such a block, or at once when no block is in flight. A block whose
+// start is being decided (fft_begin) counts as in flight.
 module jerez_coef (
   input              clk,
   input              core_reset,
@@ -20,6 +21,7 @@ module jerez_coef (
   input              fft_busy,
   input              spec_busy,
   input              fft_start,
+  input              fft_begin,
   input              open_load,
   input              open_select,
   output reg [23:0]  lane_coef0,
@@ -37,7 +39,7 @@ module jerez_coef (
     unit_reset <= core_reset;
 
   // Bank select
-  wire idle = ~fft_busy & ~spec_busy & ~fft_start;
+  wire idle = ~fft_busy & ~spec_busy & ~fft_start & ~fft_begin;
   wire next_select_new = open_load ? open_select : next_select ^ swap_request;
 
   // After an APB reset alone the core reopens with blocks possibly in flight, so active only follows the

@@ -2,7 +2,8 @@
 // A block starts when the ring holds a complete block, a spectrum buffer is free and a sub-band is enabled, and only
 // either 128 cycles after the previous start or once the pipeline has drained, so every stage keeps one position
 // count for all blocks. Stage 1 reads each ring word twice, for the sums and then for the differences. The bins of a
-// block leave one a cycle from 81 cycles after fft_start, with the descriptor sampled at its start.
+// block leave one a cycle from 81 cycles after fft_start, with the descriptor sampled on the edge that decides its
+// start (fft_begin), from the configuration and bank select that decided it.
 module jerez_fft (
     input  wire        clk,
     input  wire        core_reset,
@@ -16,6 +17,7 @@ module jerez_fft (
     output wire        ring_read_enable,
     output wire [6:0]  ring_read_address,
     input  wire [63:0] ring_read_data,
+    output wire        fft_begin,
     output reg         fft_start,
     output wire        fft_busy,
     output reg         bin_valid,
@@ -55,6 +57,8 @@ module jerez_fft (
     wire idle = ~reading & ~fft_start & ~fft_busy;
     wire enabled = cfg_desc[0] | cfg_desc[1];
     wire begin_block = ring_ready & spec_free & enabled & (idle | read_end);
+
+    assign fft_begin = begin_block;
 
     always @(posedge clk) begin
         if (unit_reset) begin
@@ -252,11 +256,13 @@ module jerez_fft (
         .out_im(stage7_im)
     );
 
-    // Block descriptor, sampled at start and moved to the bin bus with the first bin
+    // Block descriptor, sampled on the edge that decides the start, from the same configuration that decided it,
+    // and moved to the bin bus with the first bin. A configuration or bank select applied on that edge belongs to
+    // the next block. The unit clock is off on that edge when the FFT is idle, so the descriptor runs on clk.
     reg [40:0] start_desc;
 
-    always @(posedge clk_fft) begin
-        if (fft_start) begin
+    always @(posedge clk) begin
+        if (begin_block) begin
             start_desc <= {next_select, cfg_desc};
         end
     end

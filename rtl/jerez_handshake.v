@@ -109,7 +109,10 @@ module jerez_handshake (
     reg  take_swap;
     wire capture_clock;
 
-    wire pending = core_open & (req_seen ^ ack_toggle) & ~take;
+    // The toggle passes one more flop than alive, and pending also needs the unregistered view of alive, so a
+    // toggle cleared at the edge where alive falls can't be taken even when alive is captured one edge after it.
+    // The constraints bound the skew between the two bits below one core period.
+    wire pending = core_open & apb_alive_seen & (req_seen ^ ack_toggle) & ~take;
 
     always @(posedge clk) begin
         if (unit_reset) begin

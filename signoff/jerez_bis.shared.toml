@@ -51,7 +51,7 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 [[crossing]]
 scheme = "synchroniser"
 from = ["apb.apb_alive", "apb.req_toggle", "apb.sync_alive.chain[1]", "handshake.core_alive", "handshake.ack_toggle", "handshake.core_open", "handshake.status_active", "handshake.status_pending", "handshake.status_select", "handshake.sync_alive.chain[1]"]
-reason = "link state, toggles and status bits, each a level held for many cycles of the receiving clock"
+reason = "link state, toggles and status bits, each a level held for many cycles of the receiving clock. Two pairs must keep their order: a request toggle is taken only while the core's unregistered view of apb_alive is high and passes one more flop than it, and an acknowledge is taken only while the APB side's unregistered view of core_alive is high and passes one more flop, so alive may arrive one receiving edge after its toggle. func.sdc holds apb_alive and req_toggle into the core to 400 ps each, well below one core period, and the crossing bound of one core period keeps core_alive and ack_toggle far within one pclk period"
 
 [[crossing]]
 scheme = "qualified"
