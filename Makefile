@@ -8,12 +8,13 @@ FINAL := $(BUILD)/10_final.odb
 export NUM_THREADS
 export BUILD_DIR := $(BUILD)
 
-RTL := $(sort $(wildcard rtl/*.v))
 SETUP := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
+include eco/eco1.mk
+
 .PHONY: all synth floorplan pdn place repair detail cts grt route eco final gds views signoff early floorplan-check ci stats \
-	power picture digest handoff eco1-checks eco1-picture clean
+	power picture digest handoff checks clean
 
 all: gds views
 
@@ -34,7 +35,8 @@ views: $(BUILD)/views/jerez_bis_SS.lib $(BUILD)/views/jerez_bis_TT.lib $(BUILD)/
 # Input stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when one of them changes, so a stage
 # reruns on new content and never on a new date alone.
-INPUTS_synth = flow/synth.tcl flow/settings.tcl $(RTL)
+# The 1.1 GHz part is laid out from release 1.2's RTL with ECO 1's patch, the copy that make eco1-source writes.
+INPUTS_synth = flow/synth.tcl flow/settings.tcl $(sort $(wildcard $(ECO1)/src/rtl/*.v))
 INPUTS_floorplan = flow/floorplan.tcl $(SETUP) $(BUILD)/1_synth.v
 INPUTS_pdn = flow/pdn.tcl $(SETUP) $(BUILD)/2_floorplan.odb
 INPUTS_place = flow/place.tcl flow/spares.tcl flow/scan.tcl flow/canonical_order.tcl scripts/region_util.tcl $(SETUP) constraints/shift.sdc $(BUILD)/3_pdn.odb
@@ -48,6 +50,7 @@ INPUTS_final = flow/final.tcl $(SETUP) $(BUILD)/9_eco.odb
 INPUTS_gds = flow/gds.py $(BUILD)/10_final.def
 
 # The previous stage is built before its output is summed.
+$(BUILD)/stamps/synth.sha: | $(ECO1)/src/.applied
 $(BUILD)/stamps/floorplan.sha: | $(BUILD)/1_synth.v
 $(BUILD)/stamps/pdn.sha: | $(BUILD)/2_floorplan.odb
 $(BUILD)/stamps/place.sha: | $(BUILD)/3_pdn.odb
@@ -63,7 +66,8 @@ $(BUILD)/stamps/gds.sha: | $(FINAL)
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(BUILD)/logs
-	yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+	SYNTH_TOP=jerez_bis SYNTH_FILES="$$(ls $(ECO1)/src/rtl/*.v | sort | tr '\n' ' ')" \
+		yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sha
 	@mkdir -p $(BUILD)/logs
@@ -133,69 +137,55 @@ picture: $(FINAL)
 		openroad -gui -no_init -exit scripts/picture.tcl
 
 # Sign-off
-# Release 1.3 is release 1.2's base with ECO 1, and release 2.0 is the 1.25 GHz grade. The patched copies are written
-# first, then the base with ECO 1 and the grade build side by side on their own pinned threads. The base is judged by
-# its own configuration, with the floorplan check on its placed database and its digest against release 1.2's. The
-# ECO build and the grade are judged by their configurations and every project script runs on their layouts. Every
+# The 1.1 GHz part and the 1.25 GHz grade are built side by side on their own pinned threads, after the patched
+# copies are written. Each is judged by its own configuration, and every project script runs on both layouts. Every
 # check runs even when one before it fails; the target fails at the end if any of them did, and names them.
-BASE_CHECKS = \
+CHECK_ENV = BUILD_DIR=$(BUILD) CHECK_DIR=$(BUILD)/checks
+CHECKS = \
 	"$(OPENROAD) scripts/check_floorplan.tcl" \
+	"$(CHECK_ENV) CLOCK_INPUT=$(FINAL) $(OPENROAD) scripts/clock_report.tcl" \
+	"$(CHECK_ENV) scripts/scan_shift.sh $(FINAL) $(BUILD)/scan_chains.txt" \
+	"$(CHECK_ENV) scripts/reset_xcheck.sh $(ECO1)/design.json" \
+	"$(CHECK_ENV) scripts/reset_edges.sh $(ECO1)/design.json" \
+	"$(CHECK_ENV) STATS_INPUT=$(FINAL) $(OPENROAD) scripts/cell_stats.tcl" \
+	"$(CHECK_ENV) POWER_INPUT=$(FINAL) DESIGN_JSON=$(ECO1)/design.json $(OPENROAD) scripts/power.tcl" \
+	"$(CHECK_ENV) SPARE_INPUT=$(FINAL) $(OPENROAD) scripts/spare_report.tcl" \
 	"scripts/base_digest.sh $(FINAL) $(BUILD)/jerez_bis.gds $(BUILD)/base_layers && \
 		scripts/base_compare.sh views/base_layers $(BUILD)/base_layers"
-ECO1_ENV = BUILD_DIR=$(ECO1) CHECK_DIR=$(ECO1)/checks
-ECO1_CHECKS = \
-	"$(ECO1_ENV) CLOCK_INPUT=$(ECO1_FINAL) $(OPENROAD) scripts/clock_report.tcl" \
-	"$(ECO1_ENV) scripts/scan_shift.sh $(ECO1_FINAL) $(BUILD)/scan_chains.txt" \
-	"$(ECO1_ENV) scripts/reset_xcheck.sh $(ECO1)/design.json" \
-	"$(ECO1_ENV) scripts/reset_edges.sh $(ECO1)/design.json" \
-	"$(ECO1_ENV) STATS_INPUT=$(ECO1_FINAL) SPARE_TAKEN=$(ECO1)/eco1_taken.txt $(OPENROAD) scripts/cell_stats.tcl" \
-	"$(ECO1_ENV) POWER_INPUT=$(ECO1_FINAL) DESIGN_JSON=$(ECO1)/design.json $(OPENROAD) scripts/power.tcl" \
-	"$(ECO1_ENV) SPARE_INPUT=$(ECO1_FINAL) SPARE_TAKEN=$(ECO1)/eco1_taken.txt $(OPENROAD) scripts/spare_report.tcl" \
-	"$(MAKE) eco1-digest" \
-	"$(MAKE) eco1-masks"
+
 signoff:
 	@$(MAKE) --no-print-directory eco1-source grade-source
 	@mkdir -p $(BUILD)/logs $(GRADE)/logs
 	@failed=""; \
-	echo "== builds: release 1.2's base with ECO 1, and the grade, side by side"; \
-	$(MAKE) --no-print-directory all eco1 > $(BUILD)/logs/make_signoff.log 2>&1 & base=$$!; \
+	echo "== builds: the 1.1 GHz part and the grade, side by side"; \
+	$(MAKE) --no-print-directory -o $(ECO1)/src/.applied all > $(BUILD)/logs/make_signoff.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory -o $(ECO1)/src/.applied grade > $(GRADE)/logs/make_signoff.log 2>&1 & grade=$$!; \
 	wait $$base || { failed="$$failed build"; tail -20 $(BUILD)/logs/make_signoff.log; }; \
 	wait $$grade || { failed="$$failed grade-build"; tail -20 $(GRADE)/logs/make_signoff.log; }; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \
-	for check in $(BASE_CHECKS); do \
-		echo "== $$check"; sh -c "$$check" || failed="$$failed [$$check]"; \
-	done; \
-	signoff run $(ECO1_CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff-eco1"; \
-	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
+	$(MAKE) checks || failed="$$failed checks"; \
 	echo "== make handoff"; $(MAKE) handoff || failed="$$failed handoff"; \
 	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff-grade"; \
 	$(MAKE) grade-checks || failed="$$failed grade-checks"; \
 	echo "== make grade-handoff"; $(MAKE) grade-handoff || failed="$$failed grade-handoff"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
-# Project scripts on the ECO'd layout
-eco1-checks: eco1
+# Project scripts on the 1.1 GHz part
+checks: all
 	@failed=""; \
-	for check in $(ECO1_CHECKS); do \
+	for check in $(CHECKS); do \
 		echo "== $$check"; sh -c "$$check" || failed="$$failed [$$check]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
-# Hand-off package of the ECO'd layout, the release 1.3 block; make package writes release 1.2's
-handoff: eco1
-	$(MAKE) -f eco/eco1_handoff.mk BUILD=$(ECO1) package
-
-# Routed picture of the ECO'd layout with the ECO's nets
-eco1-picture: $(ECO1_FINAL)
-	QT_QPA_PLATFORM=offscreen DB=$(ECO1_FINAL) NETS=$(ECO1)/eco1_nets.txt PICTURE=$(ECO1)/reports/eco1_nets.png \
-		openroad -gui -no_init -exit eco/eco1_picture.tcl
+# Hand-off package of the 1.1 GHz part, after its sign-off run
+handoff: all
+	$(MAKE) --no-print-directory package
 
 ci:
 	.ci/run
 
 include flow/handoff.mk
-include eco/eco1.mk
 include grade/grade.mk
 
 clean:

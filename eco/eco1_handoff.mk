@@ -1,5 +1,6 @@
 # ECO 1 hand-off: views, their checks and the package of the ECO'd layout (make -f eco/eco1_handoff.mk package)
-# The Makefile calls it with BUILD set to the ECO's folder, after the ECO's final stage.
+# Outside the build: at commit afc1008 (release 1.3) the Makefile's handoff target calls it with BUILD set to the
+# ECO's folder. The 1.1 GHz part is now laid out from the patched copy and packaged by the Makefile itself.
 
 NUM_THREADS ?= 4
 BUILD ?= build/jerez_bis/eco1

@@ -1,6 +1,6 @@
 # Hand-off views and package for the top level, in $(BUILD)/views and $(BUILD)/handoff
-# The Makefile includes it for the base, and eco/eco1_handoff.mk for the ECO build. Both define BUILD, FINAL, SETUP
-# and OPENROAD.
+# The Makefile includes it, for the 1.1 GHz part and, through the grade's second make, for the grade. It takes
+# BUILD, FINAL, SETUP and OPENROAD from there.
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF

@@ -1,8 +1,8 @@
 # Jerez-BIS 1.25 GHz grade, release 2.0 (included by the Makefile)
 # The grade is release 1.3's function (release 1.2's sources with ECO 1's patch) with the changes of
-# grade/grade.patch, at clk 0.800 ns. Nothing here is read by release 1.2's stages or by ECO 1: the grade has its own
+# grade/grade.patch, at clk 0.800 ns. Nothing here is read by the 1.1 GHz part's stages: the grade has its own
 # patched copy ($(GRADE)/src), design description, constraints (grade/func.sdc, grade/shift.sdc), synthesis script
-# (grade/synth.tcl) and build folder. The layout stages are release 1.2's, run by a second make on the grade's
+# (grade/synth.tcl) and build folder. The layout stages are the 1.1 GHz part's, run by a second make on the grade's
 # folder with the grade's constraints; that make takes the grade's netlist as made here and never synthesizes.
 # Every step reruns only on new content.
 
@@ -13,7 +13,7 @@ GRADE_SYNTH ?= grade/synth.tcl
 GRADE_FINAL := $(GRADE)/10_final.odb
 GRADE_SETUP := flow/setup.tcl flow/settings.tcl grade/func.sdc
 # Thread counts are pinned, since global placement of the grade came out differently with other counts (one trial
-# at six threads did not converge). Release 1.2's base builds beside it on its own four threads.
+# at six threads did not converge). The 1.1 GHz part builds beside it.
 GRADE_THREADS := 8
 GRADE_ROUTE_THREADS := 8
 
@@ -59,7 +59,7 @@ $(GRADE)/1_synth.v: $(GRADE)/stamps/grade_synth.sha
 		yosys -q -l $(GRADE)/logs/1_synth.log -c $(GRADE_SYNTH)
 
 # Layout
-# Release 1.2's stages on the grade's folder. The netlist is taken as it is (-o), and the constraints are the
+# The 1.1 GHz part's stages on the grade's folder. The netlist is taken as it is (-o), and the constraints are the
 # grade's, both for the stages (SDC_FILE) and in every stage's input stamp (SETUP).
 # The repair stage is the grade's own (grade/repair.tcl), and that make takes its database as it is too.
 GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE)/1_synth.v -o $(GRADE)/5_repair.odb BUILD=$(GRADE) \
@@ -115,7 +115,7 @@ grade-handoff: grade-views
 	$(GRADE_MAKE) $(foreach file,$(GRADE_HANDOFF_SDC),-o $(file)) SIGNOFF_REPORT=$(GRADE_SIGNOFF_REPORT) package
 
 # Project scripts on the grade
-# The grade's base-layer digest is compared with its committed one (views/grade/base_layers), as release 1.2's is.
+# The grade's base-layer digest is compared with its committed one (views/grade/base_layers), as the 1.1 GHz part's is.
 GRADE_ENV = BUILD_DIR=$(GRADE) CHECK_DIR=$(GRADE)/checks SDC_FILE=grade/func.sdc NUM_THREADS=$(NUM_THREADS)
 GRADE_CHECKS = \
 	"$(GRADE_ENV) $(OPENROAD) scripts/check_floorplan.tcl" \
