@@ -212,9 +212,11 @@ Buffer lifetime
 
 The FFT emits bins in bit-reversed order, and any window holds bin 63 or bin 127, which leave in the last two output
 cycles. A spectrum can therefore be read only once it is complete. With the FFT start at cycle S and an FFT latency of
-L cycles, the last bin is written at S + L + 127. The group reader can begin at S + L + 128, takes 32 groups of four
-cycles, and issues the last group read at S + L + 252, so the buffer is released at about S + L + 253. The FFT latency
-L is 81 cycles in the RTL, so a buffer lives about 334 cycles, or 2.6 block periods.
+L cycles, the last bin is written at S + L + 127. The group reader registers group 0's bank read address at
+S + L + 130, so with no back-pressure the first bin of a block is in its port register at S + L + 138 (S + L + 139 on
+the 1.25 GHz grade). The reader takes 32 groups of four cycles and registers the last group's read address at
+S + L + 254, so the buffer is released at about S + L + 255. The FFT latency L is 81 cycles in the RTL, so a buffer
+lives about 336 cycles, or 2.6 block periods.
 
 .. list-table::
    :header-rows: 1
@@ -225,13 +227,13 @@ L is 81 cycles in the RTL, so a buffer lives about 334 cycles, or 2.6 block peri
      - Slack at one block per 128 cycles
    * - 2
      - 256 cycles
-     - -78 cycles (a block every 167 cycles, 77% of the rate)
+     - -80 cycles (a block every 168 cycles, 76% of the rate)
    * - 3
      - 384 cycles
-     - 50 cycles
+     - 48 cycles
    * - 4
      - 512 cycles
-     - 178 cycles
+     - 176 cycles
 
 Three buffers in rotation carry the full rate, and the fourth absorbs back-pressure from the outputs. A buffer is
 allocated at the FFT start, becomes readable when its last bin is written, and is released after its last group read.
