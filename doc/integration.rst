@@ -749,8 +749,9 @@ Resets
 ======
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Both are active low, asserted asynchronously and released
-through three-flop synchronizers, so a pulse of any length takes effect and the domain stays in reset for three more
-cycles of its clock after the pin rises. The streams carry no block marker, so the input distributor and both
+through three-flop synchronizers, so a pulse of any length takes effect and the domain's registers stay in reset
+through the fourth edge of its clock after the pin rises. The first APB access that completes without a wait state is
+therefore one captured at the fifth ``pclk`` edge. The streams carry no block marker, so the input distributor and both
 DAC-side blocks must share ``rst_n`` with the engine and restart at a block boundary with it. ``presetn`` can be
 asserted alone. The table is taken from the interface document (Jerez-BIS interface, section Resets).
 
@@ -769,7 +770,8 @@ asserted alone. The table is taken from the interface document (Jerez-BIS interf
      - unchanged, the blocks in flight finish
    * - ``apb_ready``, ``apb_slverr``
      - plain accesses complete, UPDATE and COMMIT end with ``apb_slverr``
-     - ``apb_ready`` low during reset, an access is held until the reset has ended
+     - ``apb_ready`` low from the third ``pclk`` edge after the fall until the reset has ended, and an access is held
+       until then
    * - ``apb_rdata``
      - registers unchanged, STATUS shows CORE_READY 0
      - registers back to their reset values, staging word kept
@@ -785,9 +787,10 @@ it captures ``apb_addr``, ``apb_write`` and ``apb_wdata``, and the access phase 
 ``apb_enable`` is not read, and the netlist leaves it unconnected (no load in the views). A master must therefore
 hold address, direction and write data valid at the edge that ends the setup phase, which the APB protocol already
 requires, and may change them after it. ``apb_ready`` comes from a flop and is high only in the last access cycle,
-with ``apb_slverr`` valid in the same cycle. A plain register access completes in its first access cycle. UPDATE
-and COMMIT wait a few ``pclk`` cycles for the core, as the interface document (Jerez-BIS interface, section APB)
-describes. All APB ports have 2.5 ns outside the block in each direction.
+with ``apb_slverr`` valid in the same cycle. A plain register access completes in its first access cycle. An UPDATE
+or COMMIT that the core answers completes after six access cycles at the rated clocks, as the interface document
+(Jerez-BIS interface, section UPDATE and COMMIT) describes. All APB ports have 2.5 ns outside the block in each
+direction.
 
 Scan
 ====

@@ -202,9 +202,10 @@ APB
 
 The slave follows the APB protocol with wait states and error response. An access has a setup phase (``apb_sel`` high,
 ``apb_enable`` low) and one or more access cycles (``apb_sel`` and ``apb_enable`` high) that end at the edge where
-``apb_ready`` is high. ``apb_ready`` is a flop. It is high only in the last cycle of an access, and it is low throughout
-the APB reset. ``apb_slverr`` is valid in that cycle. A plain register access completes in its first access cycle,
-with no wait state. UPDATE and COMMIT wait for the core.
+``apb_ready`` is high. ``apb_ready`` is a flop. It is high only in the last cycle of an access, and ``apb_slverr`` is
+valid in that cycle. A plain register access completes in its first access cycle, with no wait state. UPDATE and
+COMMIT wait for the core. An access can still complete at the first two ``pclk`` edges after ``presetn`` falls, with
+its effect made before the reset, and from the third edge ``apb_ready`` stays low until the reset has ended.
 
 Registers
 ---------
@@ -247,7 +248,7 @@ Registers
      - STATUS
      - R
      - [0] ACTIVE, [1] SWAP_PENDING, [2] CORE_READY, [3] SELECT
-     - see below
+     - SELECT 0 (C0), ACTIVE 0, SWAP_PENDING 0, CORE_READY 0 until the link opens
    * - 0x018
      - COEF_ADDR
      - RW
@@ -280,7 +281,8 @@ changes nothing in the core until the next UPDATE.
    * - STATUS bit
      - Meaning
    * - ACTIVE
-     - the coefficient bank the group reader uses, 0 for C0 and 1 for C1
+     - the coefficient bank the group reader uses, 0 for C0 and 1 for C1. After ``rst_n``, ACTIVE and SWAP_PENDING
+       read 0 until the link opens.
    * - SWAP_PENDING
      - a requested swap has not yet taken effect
    * - CORE_READY
@@ -303,9 +305,9 @@ COEF_ADDR keep their values after a commit, and COEF_ADDR does not increment.
 UPDATE and COMMIT
 -----------------
 
-UPDATE and COMMIT are carried to the core, and ``apb_ready`` stays low until the core answers. This takes a few ``pclk``
-cycles, because the request and the acknowledge each cross a three-flop synchronizer. They end with ``apb_slverr`` high
-and no effect in these cases:
+UPDATE and COMMIT are carried to the core, and ``apb_ready`` stays low until the core answers. An UPDATE or COMMIT that
+the core answers completes after six access cycles at the rated clocks, because the request and the acknowledge each
+cross a three-flop synchronizer. They end with ``apb_slverr`` high and no effect in these cases:
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +368,9 @@ Where requests meet
    * - Plain register access while the core is in reset
      - completes normally, as the registers live on the APB side
    * - Core reset while UPDATE or COMMIT waits
-     - the access ends with ``apb_slverr``, whether the core applied it before the reset is not defined, and software
-       repeats it
+     - the access ends with ``apb_slverr``, unless the core answered it at least three ``pclk`` cycles before ``rst_n``
+       fell, in which case it ends as the core answered it. When the reset ends it with ``apb_slverr``, whether the
+       core applied it is not defined, and software repeats it.
    * - APB access while the APB side is in reset
      - held with ``apb_ready`` low, and completes once the reset has ended
    * - Ring read and write
@@ -383,7 +386,8 @@ Resets
 ======
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through three-flop synchronizers, so a pulse of any
-length takes effect and the domain stays in reset for three more cycles of its clock after the pin rises.
+length takes effect and the domain's registers stay in reset through the fourth edge of its clock after the pin rises.
+The first APB access that completes without a wait state is therefore one captured at the fifth ``pclk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +407,7 @@ length takes effect and the domain stays in reset for three more cycles of its c
      - back to their reset values, staging word kept
    * - ``apb_ready``
      - plain accesses complete, UPDATE and COMMIT end with ``apb_slverr``
-     - low during reset
+     - low from the third ``pclk`` edge after the fall until the reset has ended
    * - Coefficient banks
      - contents kept, and the core resumes with the bank in SELECT
      - contents kept, SELECT follows the core, and no commit or swap results
