@@ -135,7 +135,8 @@ second, and so on. There is no block marker, so the distributor must start at a 
 * at least one sub-band is enabled in the core configuration,
 * the ring half that the next sample goes to is free.
 
-After a core reset the core configuration has both sub-bands disabled until the link to the APB side opens.
+``in_ready`` falls at the edge after the core configuration disables both sub-bands. After a core reset the core
+configuration has both sub-bands disabled until the link to the APB side opens.
 
 The ring holds two blocks. A half becomes free when the FFT begins its second pass over the block in it. When the
 outputs are not stalled and the input has no gaps, the engine takes one block every 128 cycles without dropping
@@ -291,8 +292,8 @@ changes nothing in the core until the next UPDATE.
      - the bank selected by the last successful swap, kept on the APB side
 
 ACTIVE, SWAP_PENDING and CORE_READY pass through two-flop synchronizers, so they lag the core by up to three ``pclk``
-cycles. SELECT follows the core's requested bank while the APB side is in reset, and toggles on each successful UPDATE
-with SWAP.
+cycles. SELECT follows the core's requested bank from an APB reset until the link is open again, and toggles on each
+successful UPDATE with SWAP.
 
 Coefficient words
 -----------------
@@ -329,10 +330,11 @@ and all blocks whose FFT starts later use it. A successful COMMIT has written th
 Configuration and swap
 ======================
 
-A block samples the configuration (enables, offsets, ranges) and the requested coefficient bank once, when its FFT
-starts, and keeps them to its last output bin. One UPDATE changes all of them at the same core edge. Each block
-therefore uses either the old or the new configuration and bank, never a mix, and once a block uses the new ones all
-later blocks do too.
+A block samples the configuration (enables, offsets, ranges) and the requested coefficient bank once, on the edge that
+decides its FFT start, from the values in force before that edge, and keeps them to its last output bin. A configuration
+or swap applied on that same edge belongs to the next block. One UPDATE changes all of them at the same core edge. Each
+block therefore uses either the old or the new configuration and bank, never a mix, and once a block uses the new ones
+all later blocks do too.
 
 A swap changes the requested bank at once. The group reader switches the active bank when it begins the first block
 that sampled the new bank. When no block is in flight, the active bank follows at once. SWAP_PENDING is high from the
@@ -351,7 +353,7 @@ Where requests meet
      - refused with ``apb_slverr``, the shadow bank is unchanged, and the commit can be repeated once SWAP_PENDING is 0
    * - COMMIT while blocks are read
      - the commit writes only the shadow bank, which no block in flight or queued uses, so outputs are unaffected
-   * - UPDATE with SWAP in the same core cycle as an FFT start
+   * - UPDATE, with or without SWAP, in the same core cycle as an FFT start
      - that block keeps the old configuration and bank, and the next block takes the new ones
    * - UPDATE with SWAP while a swap is pending
      - refused with ``apb_slverr``, and neither the configuration nor SELECT changes
@@ -362,7 +364,7 @@ Where requests meet
        disabled
    * - Both sub-bands disabled with part of a block in the ring
      - ``in_ready`` falls and the samples stay, the block continues when a sub-band is enabled again, and it uses the
-       configuration in force at its FFT start
+       configuration in force before its FFT start
    * - UPDATE or COMMIT while the core is in reset
      - refused at once with ``apb_slverr``
    * - Plain register access while the core is in reset
@@ -414,6 +416,8 @@ The first APB access that completes without a wait state is therefore one captur
    * - Core configuration
      - both sub-bands disabled until the link opens, then the published configuration
      - kept until the link opens again, then the defaults (both sub-bands disabled)
+
+When ``rst_n`` and ``presetn`` overlap, SELECT is C0, and the core takes it when the link opens.
 
 A sample or bin taken in the two cycles before ``in_ready`` or ``outs_valid`` falls is lost with its block, which is why
 the distributor and the DAC-side blocks share ``rst_n``. After ``rst_n`` the first sample taken starts a block. A sample

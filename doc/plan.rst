@@ -204,8 +204,9 @@ in bits 31:0). One spectrum is 16 words, so each 64-word bank holds four buffers
     half-word = u & 1
 
 Each FFT output bin is written, in the cycle it leaves the FFT, into the bank of each enabled window that holds it.
-The offsets, enables, ranges and coefficient bank select are sampled once per block at the FFT start and are stored
-with the buffer, so they travel with the block.
+The offsets, enables, ranges and coefficient bank select are sampled once per block, on the edge that decides its
+FFT start, from the values in force before that edge. A configuration or swap applied on that same edge belongs to the
+next block. The sampled values are stored with the buffer, so they travel with the block.
 
 Buffer lifetime
 ---------------
@@ -370,11 +371,12 @@ Group g reads word g at its bank read and word 32 + g two cycles later, so the a
 The word of a disabled sub-band is not read. The shadow bank is written from the APB side while the active bank is
 read, and each bank sees only one of the two.
 
-A bank swap is requested through the APB. The core holds the requested bank (``next_select``), and each block samples
-it at its FFT start along with the offsets. The scheduler switches the active bank when it begins that block, and only
-then does the old active bank become the shadow. When no block is in flight, the active bank follows the request at
-once. A swap is pending while the requested bank differs from the active one, and a coefficient commit is refused in
-that time because the shadow bank still feeds blocks in flight.
+A bank swap is requested through the APB. The core holds the requested bank (``next_select``), and each block samples it
+with the offsets, on the edge that decides its FFT start. The scheduler switches the active bank when it begins that
+block, and only then does the old active bank become the shadow. When no block is in flight, the active bank follows the
+request at once, and a block whose start is being decided counts as in flight. A swap is pending while the requested
+bank differs from the active one, and a coefficient commit is refused in that time because the shadow bank still feeds
+blocks in flight.
 
 Fixed latency
 =============
@@ -463,8 +465,14 @@ synchronizer. The rules are the same on both sides:
 * ``alive`` rises only when the side sees its own echo at 0, so the other side must have seen it low first.
 * A side is open when it is alive and sees its own echo at 1.
 * A side that sees the other side's ``alive`` at 0 clears its own toggle and closes.
-* The toggles cross through three-flop synchronizers and ``alive`` through two, so a toggle cleared at the edge where
-  ``alive`` falls can't be seen before the fall.
+* A side takes a toggle edge only while its view of the other side's ``alive``, straight from the synchronizer, is high.
+  The toggles cross through three-flop synchronizers and ``alive`` through two, so ``alive`` may be captured up to one
+  edge after the toggle, and a toggle cleared with the fall of ``alive`` is still never taken.
+
+The functional constraints bound the paths from ``apb_alive`` and ``req_toggle`` to the core's first synchronizer
+flops to 400 ps each, with clock latency ignored, so that their skew stays well below one core period (909 ps, 800 ps
+on the 1.25 GHz grade). On the return side (``core_alive`` and ``ack_toggle`` into the ``pclk`` domain) the crossing
+bound of one core period already keeps the skew far below one ``pclk`` period.
 
 The core acts on a request edge only while open. When it opens, it loads the published configuration, and after its
 own reset also the selected bank (into both ``next_select`` and the active bank). After an APB reset alone the bank is
@@ -516,10 +524,10 @@ APB reset alone
 ---------------
 
 The registers return to their defaults (both sub-bands disabled, offsets 0, full ranges, word address 0), and the
-staging word is not reset. The selected bank follows the core's requested bank while the APB side is in reset, so it
-is not lost. The core closes, keeps running the blocks it has, and loads the default configuration when the link opens
-again, so no further block starts until software enables a sub-band. Coefficient contents are kept, and no commit or
-swap can result from the reset.
+staging word is not reset. The selected bank follows the core's requested bank from the APB reset until the link is open
+again, so it is not lost. The core closes, keeps running the blocks it has, and loads the default configuration when the
+link opens again, so no further block starts until software enables a sub-band. Coefficient contents are kept, and no
+commit or swap can result from the reset.
 
 Ports and budgets
 =================
