@@ -31,7 +31,9 @@ repair_design -max_utilization 0.70
 
 # Setup
 # The clock is still ideal. A margin of 20 ps keeps room for the skew that the tree will add.
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 0.70
+# No utilization bound on the setup repair. The resizer holds the macros' area against the rows' area, so a bound
+# of 0.70 stops any setup repair with RSZ-0025.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 global_connect
 estimate_parasitics -placement
