@@ -5,7 +5,7 @@ module jerez_tb;
   import jerez_ref::*;
 
   localparam int MAX_BLOCKS = 160;
-  localparam int MAX_VERSIONS = 48;
+  localparam int MAX_VERSIONS = 96;
   localparam int MAX_WORDS = 12288;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
@@ -1264,6 +1264,10 @@ module jerez_tb;
     configure(make_desc(0, 1, 17, 90, 0, 5, 60, 2), 1'b0);
     drain();
     end_phase(1'b0);
+
+    // Both sub-bands disabled around an FFT start
+    sweep_disable(1'b0, make_desc(1, 1, 17, 90, 0, 5, 60, 2));
+    sweep_disable(1'b1, make_desc(1, 1, 17, 90, 0, 5, 60, 2));
   endtask
 
   task automatic test_backpressure();
@@ -1630,6 +1634,166 @@ module jerez_tb;
     end_phase(1'b0);
   endtask
 
+  // Both sub-bands disabled at an FFT start
+  // A block is held at its last sample while an UPDATE with CTRL 0, or an APB reset alone, disables both sub-bands.
+  // The last sample is released a set number of cycles after the request, so that the disable reaches the core at
+  // chosen edges around the FFT start. The edge is read back from in_ready, which falls one cycle after it.
+  localparam int MAX_TRIALS = 8;
+
+  bit ready_watch;
+  bit ready_rose;
+  longint ready_fall;
+  int trial_block[2 * MAX_TRIALS];
+  int trial_landing[2 * MAX_TRIALS];
+  int trial_old[2 * MAX_TRIALS];
+  int trial_new[2 * MAX_TRIALS];
+  int trial_count;
+
+  always @(negedge clk) begin
+    if (ready_watch) begin
+      if (!in_ready && ready_fall == NEVER) ready_fall = cycle;
+      if (in_ready && ready_fall != NEVER) ready_rose = 1'b1;
+    end
+  end
+
+  function automatic string landing_name(int landing);
+    return (landing < 0) ? "before the last sample" : $sformatf("at edge T+%0d", landing);
+  endfunction
+
+  function automatic string request_name(bit by_reset);
+    string name;
+    name = by_reset ? "APB reset" : "UPDATE";
+    return name;
+  endfunction
+
+  // A block of 64 words on each stream has left since start_words
+  function automatic bit block_out(int start_words[2]);
+    return received_count[0] >= start_words[0] + 64 && received_count[1] >= start_words[1] + 64;
+  endfunction
+
+  task automatic disable_trial(bit by_reset, int delay, bit [39:0] resume, output int landing,
+                               output longint latency);
+    bit [39:0] desc;
+    int block;
+    int start_words[2];
+    int old_version;
+    longint start;
+    longint disabled;
+    bit done;
+
+    // Block held at its last sample
+    block = block_count;
+    pause_block = block;
+    pause_at_index = 127;
+    queue_kind(1, 0);
+    if (!by_reset) begin
+      desc = register_desc();
+      desc[1:0] = 2'b00;
+      write_config(desc);
+    end
+    wait_sample(block, 127);
+    repeat (4) @(posedge clk);
+    start_words = received_count;
+    old_version = version_count - 1;
+
+    // Disable, with the last sample released delay cycles after the request
+    @(posedge pclk);
+    ready_fall = NEVER;
+    ready_rose = 1'b0;
+    ready_watch = 1'b1;
+    done = 1'b0;
+    fork
+      begin
+        bit error;
+        if (by_reset) begin
+          apb_reset_pulse(0);
+          wait_core_ready();
+        end else begin
+          publish(1'b0, EXPECT_OK, error);
+        end
+        done = 1'b1;
+      end
+    join_none
+    @(posedge clk);
+    #(0.05);
+    start = cycle;
+    repeat (delay) @(posedge clk);
+    pause_block = -1;
+    wait (done);
+    while (ready_fall == NEVER && cycle < start + 400) @(posedge clk);
+    if (ready_fall == NEVER) begin
+      fail("in_ready stayed high after both sub-bands were disabled");
+      ready_fall = cycle;
+    end
+    disabled = ready_fall - 1;
+    latency = disabled - start;
+    landing = block_complete[block] ? int'(disabled - block_last_time[block]) : -1;
+
+    // Enabled again 400 cycles after the disable, and the block must leave once
+    while (cycle < disabled + 400) @(posedge clk);
+    ready_watch = 1'b0;
+    if (ready_rose) fail("in_ready rose again with both sub-bands disabled");
+    configure(resume, 1'b0);
+    while (!block_out(start_words) && cycle < disabled + 2000) @(posedge clk);
+    $display("disable by %s %s of block %0d", request_name(by_reset), landing_name(landing), block);
+    if (!block_out(start_words))
+      fail($sformatf("block %0d never left after both sub-bands were disabled %s", block, landing_name(landing)));
+    trial_block[trial_count] = block;
+    trial_landing[trial_count] = landing;
+    trial_old[trial_count] = old_version;
+    trial_new[trial_count] = version_count - 1;
+    trial_count++;
+  endtask
+
+  // Sweep until the disable has met edges T + 1 to T + 3, the first trial placing it well after the start
+  task automatic sweep_disable(bit by_reset, bit [39:0] desc);
+    bit hit[3];
+    int first;
+    int delay;
+    int landing;
+    longint latency;
+
+    hit = '{0, 0, 0};
+    first = trial_count;
+    configure(desc, 1'b0);
+    delay = 0;
+    for (int t = 0; t < MAX_TRIALS; t++) begin
+      bit [39:0] resume;
+      int target;
+      resume = desc;
+      resume[8:2] = 7'(desc_offset(desc, 0) + 37 * (t + 1));
+      resume[15:9] = 7'(desc_offset(desc, 1) + 53 * (t + 1));
+      disable_trial(by_reset, delay, resume, landing, latency);
+      if (landing >= 1 && landing <= 3) hit[landing - 1] = 1'b1;
+      if (hit[0] && hit[1] && hit[2]) break;
+      target = !hit[1] ? 2 : !hit[0] ? 1 : 3;
+      delay = int'(latency) - target - 1;
+      if (delay < 0) begin
+        fail($sformatf("bench: the disable lands %0d cycles after the request, too soon to reach edge T+%0d",
+                       latency, target));
+        break;
+      end
+    end
+    drain();
+    end_phase(1'b0);
+
+    // A block that waited takes the configuration that enabled it again, one that started keeps its own
+    for (int i = first; i < trial_count; i++) begin
+      int version;
+      if (!phase_matched) break;
+      version = block_version[trial_block[i]];
+      if (trial_landing[i] <= 1 && version != trial_new[i])
+        fail($sformatf("block %0d disabled %s left under configuration %0d, %0d expected", trial_block[i],
+                       landing_name(trial_landing[i]), version, trial_new[i]));
+      if (trial_landing[i] >= 3 && version != trial_old[i])
+        fail($sformatf("block %0d disabled %s left under configuration %0d, %0d expected", trial_block[i],
+                       landing_name(trial_landing[i]), version, trial_old[i]));
+    end
+    for (int r = 1; r <= 3; r++)
+      if (!hit[r - 1])
+        fail($sformatf("bench: no %s trial disabled both sub-bands at edge T+%0d", request_name(by_reset), r));
+  endtask
+
   // Watchdog
   initial begin
     #(120000.0);
@@ -1691,6 +1855,8 @@ module jerez_tb;
     reset_fall_cycle = 0;
     reset_rise_cycle = 0;
     apb_idle_time = -1.0;
+    ready_watch = 1'b0;
+    trial_count = 0;
 
     check_model_case("random");
     start_run();
