@@ -1438,6 +1438,9 @@ module jerez_tb;
     queue_blocks(3);
     drain();
     end_phase(1'b0);
+
+    // Resets that meet an UPDATE with SWAP, each bank holding the words of desc
+    sweep_swap_reset(desc);
   endtask
 
   task automatic test_retune();
@@ -1794,6 +1797,83 @@ module jerez_tb;
         fail($sformatf("bench: no %s trial disabled both sub-bands at edge T+%0d", request_name(by_reset), r));
   endtask
 
+  // APB reset pulses that meet an UPDATE with SWAP
+  // presetn falls after the edge that takes the setup phase and before the next one, so the request may still reach
+  // the core. Whether the core applied the swap is not known here, so the bench takes the bank from SELECT once
+  // CORE_READY is back, and the swap after it must name the bank that the blocks read.
+  localparam real PCLK_PERIOD = 5.0;
+
+  int pclk_count;
+
+  always @(posedge pclk) pclk_count++;
+
+  task automatic swap_reset_trial(bit [39:0] desc, bit parity, real fall_cycles, real length_ns);
+    bit [31:0] data;
+    bit error;
+    longint setup_cycle;
+    longint done_cycle;
+    bit active;
+    bit pending;
+    bit ready;
+    bit selected;
+    int start_words[2];
+
+    // UPDATE with SWAP, presetn pulsed inside its first access cycle
+    while (pclk_count % 2 != int'(parity)) @(posedge pclk);
+    fork
+      apb_access(1'b1, UPDATE, 32'h2, data, error, setup_cycle, done_cycle);
+      begin
+        wait (apb_sel && !apb_enable);
+        #(fall_cycles * PCLK_PERIOD);
+        presetn = 1'b0;
+        #(length_ns);
+        presetn = 1'b1;
+      end
+    join
+    add_version(make_desc(0, 0, 0, 0, 0, 63, 0, 63), select_bank, setup_cycle, NEVER);
+    register_ctrl = 0;
+    register_offset = 0;
+    register_range[0] = 32'h3f00;
+    register_range[1] = 32'h3f00;
+    register_coef_addr = 0;
+    coef_addr_known = 1'b1;
+    request_count = 0;
+
+    // SELECT against the core once the link is open again
+    ready = 1'b0;
+    for (int i = 0; i < 200 && !ready; i++) read_status(active, pending, ready, selected);
+    if (!ready) fail("CORE_READY never rose after the APB reset");
+    read_status(active, pending, ready, selected);
+    $display("presetn low %.2f ns, %.2f pclk after the setup of UPDATE with SWAP: apb_slverr %0d, STATUS 0x%02h",
+             length_ns, fall_cycles, error, {selected, ready, pending, active});
+    if (selected != active || pending)
+      fail($sformatf("STATUS 0x%02h after an APB reset during UPDATE with SWAP, SELECT and ACTIVE apart",
+                     {selected, ready, pending, active}));
+    select_bank = selected;
+
+    // A swap, and one block on the bank it names
+    start_words = received_count;
+    configure(desc, 1'b1);
+    wait_swap_settled();
+    queue_kind(1, 0);
+    while (!block_out(start_words) && cycle < done_cycle + 3000) @(posedge clk);
+    if (!block_out(start_words)) fail("block after the swap never left");
+  endtask
+
+  // Each timing runs on both pclk parities. A pclk period is about five and a half core periods, so the clk phase at
+  // the edges after the fall differs by about half a core period between the two, and that phase decides whether the
+  // swap reaches the APB side before its reset ends.
+  task automatic sweep_swap_reset(bit [39:0] desc);
+    real falls[8];
+    real lengths[8];
+    falls = '{0.9, 1.0, 1.1, 1.2, 1.3, 1.4, 1.0, 1.3};
+    lengths = '{0.03, 1.5, 0.5, 1.0, 0.03, 0.3, 8.0, 14.0};
+    for (int i = 0; i < 8; i++)
+      for (int parity = 0; parity < 2; parity++) swap_reset_trial(desc, 1'(parity), falls[i], lengths[i]);
+    drain();
+    end_phase(1'b0);
+  endtask
+
   // Watchdog
   initial begin
     #(120000.0);
@@ -1857,6 +1937,7 @@ module jerez_tb;
     apb_idle_time = -1.0;
     ready_watch = 1'b0;
     trial_count = 0;
+    pclk_count = 0;
 
     check_model_case("random");
     start_run();
