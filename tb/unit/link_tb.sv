@@ -10,8 +10,8 @@ module link_tb;
   localparam int TRIALS = 48;
 
   // apb_alive reaches the core 300 ps late, so that after some resets a clk edge takes the cleared req_toggle one
-  // edge before the cleared apb_alive, and both leave the core's synchronizers at the same edge. The crossing
-  // constraints bound each of the two paths by one core period only, so this skew is allowed.
+  // edge before the cleared apb_alive, and both leave the core's synchronizers at the same edge. The functional
+  // constraints hold each of the two paths to 400 ps, so this skew is allowed.
   localparam real ALIVE_DELAY = 0.3;
 
   localparam bit [11:0] UPDATE = 12'h010;
