@@ -430,3 +430,61 @@ and the project as released in 1.3. Findings G1 to G9 and where each is covered:
      - The modes, the power window and the faults are in each configuration; only what all share stays in
        ``signoff/jerez_bis.shared.toml``.
      - ``signoff validate`` on the three configurations; the grade's function run in CI
+
+Block start and the APB link
+============================
+
+Three faults of release 1.3's RTL, which the grade's sources share, lose or corrupt data. Each was shown by a test
+that fails on release 1.3's RTL and passes on the repaired one, and the repairs are laid out once (route-17 and
+grade-2, runs/23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 5 33 33 21
+
+   * - Finding
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - S
+     - The FFT decided a start from ``cfg_desc`` before edge N but sampled the block's descriptor at N + 1. An UPDATE
+       with CTRL = 0 that took effect at N (or the default configuration loaded when the link reopened after
+       ``presetn`` alone) gave the started block both sub-bands disabled, so no bin was stored and the block never
+       left.
+     - The descriptor is sampled on the edge that decides the start, from the configuration and bank select that
+       decided it, on ``clk`` since the unit clock is off there when the FFT is idle. A block whose start is being
+       decided counts as in flight for the coefficient store, so a swap on that edge stays pending.
+     - ``+test=idle``: both sub-bands disabled at T + 1, T + 2 and T + 3 of a block's start, by UPDATE and by
+       ``presetn`` alone, each block checked to leave once, complete, with the old or new configuration. On
+       release 1.3's RTL: ``BENCH FAIL block 4 never left after both sub-bands were disabled at edge T+2`` at 0.909
+       and 0.800 ns
+   * - L2
+     - S
+     - ``presetn`` just after an UPDATE with SWAP: the core applied the swap 4 to 6 ``clk`` cycles after the toggle,
+       after the APB side had stopped copying the core's bank at the end of its unit reset. STATUS read 0x05 or 0x0c,
+       SELECT apart from ACTIVE with nothing pending.
+     - SELECT follows the core's requested bank from the APB reset until the link is open again.
+     - ``+test=apb_reset``: 16 pulses of 30 ps to 14 ns started 0.9 to 1.4 ``pclk`` after the setup phase, each
+       followed by a STATUS check and a swap whose blocks are checked against its bank. Release 1.3's RTL failed 4 of
+       16 at 0.909 ns (``STATUS 0x05 ... SELECT and ACTIVE apart``). At 0.800 ns the swap reaches STATUS before the
+       unit reset ends, so the run can't show the fault on the grade's clock
+   * - L3
+     - S
+     - ``apb_alive`` and ``req_toggle`` fall at the same ``pclk`` edge and left the core's synchronizers at the same
+       ``clk`` edge. With ``alive`` captured one edge after the toggle, ``pending`` was high for a cycle and the held
+       COMMIT or UPDATE with SWAP was applied again after ``presetn`` alone.
+     - ``pending`` needs the unregistered ``apb_alive_seen``, as the acknowledge's clear already did, so ``alive`` may
+       arrive one core edge after its toggle. The functional constraints hold both paths to 400 ps (clock latency
+       ignored), and the crossing waiver says what holds each pair.
+     - ``tests/link_test.sh`` (``tb/unit/link_tb.sv``, ``apb_alive`` 300 ps late, 48 resets after odd numbers of
+       commits and swaps), in CI on both copies. Release 1.3's RTL: ``LINK TEST FAIL 48 resets, 15 with apb_alive one
+       clk edge late, 15 changed a bank or the bank selection``
+   * - L4
+     - m
+     - A metal-only change on release 1.3 would need a new flop (``select_follow``) and would move 41 descriptor
+       flops from the FFT's gated unit clock to ``clk``, which changes the clock tree.
+     - The 1.1 GHz part is laid out again from release 1.2's sources with ECO 1's patch and the repairs, as the grade
+       is, and ECO 1's layout stages leave the build.
+     - Route-17 (runs/23)
