@@ -341,8 +341,8 @@ case. The products are summed at full precision, and the result is rounded and s
 
 The saturation range is symmetric, -32767 to +32767, so that a block downstream can negate or conjugate any output
 word in 16 bits. A rounded sum of -32768 or below leaves as -32767 (0x8001). Release 1.2 and earlier saturate to
--32768 to +32767, so a sum of -32768 or below leaves as 0x8000 there. Release 1.3 makes the change as ECO 1 on
-release 1.2's layout (see the section on ECO 1).
+-32768 to +32767, so a sum of -32768 or below leaves as 0x8000 there. Release 1.3 made the change in metal as ECO 1
+(see the section on ECO 1), and from release 1.4 it is synthesized with the rest of the logic.
 
 When the other sub-band is disabled, lanes 2 and 3 hold their operands to save power, and the sum takes zero in their
 place because the held values belong to an earlier bin. Output bins with v outside FIRST_s to LAST_s are emitted as
@@ -898,15 +898,32 @@ for drive or delay, add a state bit and put it on a chain, and tie an input to a
 swap the threshold of any cell, add a cell beyond those left on the islands, or add a clock gate. A hold miss can
 then be fixed only with delay from spare buffers, a pair of spare inverters or a longer wire.
 
+Build and sign-off
+==================
+
+``make eco1-source`` writes a copy of the sources in ``build/jerez_bis/eco1/src`` with ECO 1's patch applied, and
+``make`` synthesizes that copy and lays it out with the stages in ``flow/``. This layout of the 1.1 GHz part (route-17)
+is to be release 1.4.
+
+``make signoff`` writes the patched copies, builds the 1.1 GHz part and the 1.25 GHz grade side by side, and signs off
+each with its own configuration, ``signoff/jerez_bis.toml`` and ``signoff/jerez_bis_1250.toml``. It then runs the
+project's scripts on both layouts (``make checks`` and ``make grade-checks``) and writes both hand-off packages.
+
+The spare islands stay in the new layout, and ``views/base_layers`` is to hold its base-layer digest, against which a
+later metal-only change is checked.
+
 ECO 1 (release 1.3)
 ===================
 
-Release 1.3 makes the output saturation symmetric as a metal-only change on release 1.2's layout. Release 1.2's
-sources, bench and cases stay as they are, so that ``make`` builds its base again. The change to the RTL, the model,
-the SV reference, the bench and one case word is ``eco/eco1.patch``, which ``make eco1-source`` applies to a copy of
-the sources in ``build/jerez_bis/eco1/src``. The patched bench reads its cases from the copy and checks the four edges
-of the range (-32768 exactly, below it, +32767 exactly and above it) on both sub-bands, I and Q, with back-pressure,
-inside its ``extremes`` run. ``eco/eco1_cases.rst`` lists the case word that changes.
+Release 1.3 made the output saturation symmetric as a metal-only change on release 1.2's layout. The sources, bench
+and cases in the tree keep release 1.2's saturation. The change to the RTL, the model, the SV reference, the bench and
+one case word is ``eco/eco1.patch``, which ``make eco1-source`` applies as it writes the copy. The patched bench reads
+its cases from the copy and checks the four edges of the range (-32768 exactly, below it, +32767 exactly and above it)
+on both sub-bands, I and Q, with back-pressure, inside its ``extremes`` run. The document Case words changed by ECO 1
+lists the case word that changes.
+
+From release 1.4 the 1.1 GHz part is laid out from the patched copy. The layout stages below and their configuration
+(``signoff/jerez_bis_eco1.toml``) are kept outside the build and run at commit afc1008 (tag release-1.3).
 
 Logic
 -----
@@ -950,10 +967,10 @@ Sign-off
 
 ``signoff/jerez_bis_eco1.toml`` includes the locked limits and the shared entries, describes the patched copy, takes
 the patched netlist for the equivalence check, and holds the ECO'd layout to release 1.2's final database under
-``[frozen]`` with no cell added, removed, moved or resized and at most 81 nets rerouted. ``make signoff`` first checks
-the rebuilt base against release 1.2's base-layer digest and stops on any difference, then applies the ECO and runs
-both configurations and the project's scripts on the ECO'd layout. The mask list compares the ECO'd GDS with the
-base's layer by layer, and only metal and via layers may differ.
+``[frozen]`` with no cell added, removed, moved or resized and at most 81 nets rerouted. At afc1008 ``make signoff``
+first checks the rebuilt base against release 1.2's base-layer digest and stops on any difference, then applies the
+ECO and runs both configurations and the project's scripts on the ECO'd layout. The mask list compares the ECO'd GDS
+with the base's layer by layer, and only metal and via layers may differ.
 
 The 1.25 GHz grade (release 2.0)
 ================================
@@ -962,7 +979,7 @@ A DAC path at 10 GS/s needs the engine at one-eighth of that rate, so the engine
 at 1.25 GHz (0.800 ns) at SS and every other target as above. It is a drop-in for the top: the same level and cell
 name, outline, keep-out, pins, spare islands and LEF as release 1.2, and the same cycle behaviour at its ports (one
 block in 128 cycles, the same ring and FFT timing, and a group's first bin in a port register at most 11 cycles after
-its bank read). Its function is release 1.3's, with symmetric saturation. The 1.1 GHz part stays as released.
+its bank read). Its function is the 1.1 GHz part's.
 
 Clock and budgets
 -----------------
@@ -972,7 +989,7 @@ Clock and budgets
    :widths: 34 33 33
 
    * - Item
-     - 1.1 GHz part (releases 1.2, 1.3)
+     - 1.1 GHz part
      - 1.25 GHz grade
    * - ``clk`` in func
      - 0.909 ns
@@ -993,7 +1010,7 @@ Clock and budgets
      - 1.5 mW per register file, 4 mW per coefficient bank
      - 1.7 and 4.55 mW, scaled with the clock
    * - Configuration
-     - ``signoff/jerez_bis.toml``, ``signoff/jerez_bis_eco1.toml``
+     - ``signoff/jerez_bis.toml``
      - ``signoff/jerez_bis_1250.toml`` with the locked ``signoff/jerez_bis_1250.limits.toml``
 
 At the west edge the grade leaves 800 - 410 - 30 = 360 ps from pin to first flop, and at the east edge 410 ps.
@@ -1094,19 +1111,18 @@ and by clock network at the three loads.
 Sources, targets and names
 --------------------------
 
-Every file that release 1.2's stages or the ECO 1 patch read stays byte for byte: ``rtl/``, ``constraints/``,
-``flow/``, and ``eco/eco1.patch``. The grade's own files are in ``grade/``:
+The grade's own files are in ``grade/``, and the 1.1 GHz part's stages read none of them:
 
 - ``grade/grade.patch``, applied without fuzz to ECO 1's patched copy, changes ``jerez_output.v``,
   ``jerez_lane_sum.v``, ``jerez_scheduler.v`` and ``jerez_fft_twiddle.v``.
-- ``grade/func.sdc`` and ``grade/shift.sdc``, release 1.2's constraints with 800 for 909 in the period and the
+- ``grade/func.sdc`` and ``grade/shift.sdc``, the 1.1 GHz part's constraints with 800 for 909 in the period and the
   crossing and reset bounds.
 - ``grade/synth.tcl``, release 1.2's synthesis script with the 800 ps mapping target, reading the grade's copy.
 - ``grade/grade_design.py`` writes the grade's design description from ECO 1's description of the copy, with clk
   at 0.800 ns.
 - ``grade/grade.mk``: ``make grade-source`` (the copy in ``build/jerez_bis_1250/src`` and its description),
   ``make grade-synth``, and ``make grade-place``, ``grade-grt``, ``grade-route``, ``grade-final`` and ``grade-gds``,
-  which run release 1.2's stages on ``build/jerez_bis_1250`` with the grade's constraints on eight threads.
+  which run the 1.1 GHz part's stages on ``build/jerez_bis_1250`` with the grade's constraints on eight threads.
 
 The grade keeps the level ``jerez_bis``, its port names, the spare islands and the unit instance names, so the
 scripts of the project run on it with ``BUILD_DIR``, ``SDC_FILE`` and the design description named.
