@@ -1146,13 +1146,16 @@ checks it against one of these cases at the start of each run, and compares all 
    * - ``partial``
      - a full-load block, then sub-band 1 disabled, prints ``FIGURE block_cycles``
    * - ``idle``
-     - no output without input, ``in_ready`` low with both sub-bands disabled
+     - no output without input, ``in_ready`` low with both sub-bands disabled, both sub-bands disabled at the edge
+       before, at and after a block's FFT start (by UPDATE and by ``presetn`` alone), each block leaving once with
+       the old or the new configuration
    * - ``backpressure``
      - random ready on both streams, each bin taken once and in order
    * - ``core_reset``
      - ``rst_n`` alone in traffic and in an input gap, resumes bit-exact with the selected bank
    * - ``apb_reset``
-     - ``presetn`` alone in traffic, no false commit, registers back to defaults
+     - ``presetn`` alone in traffic, no false commit, registers back to defaults, and 16 pulses just after an
+       UPDATE with SWAP, each followed by SELECT equal to ACTIVE and a swap checked against its bank
    * - ``retune``
      - coefficient load and swap with new offsets in one update, commit refused while the swap is pending
    * - ``extremes``
@@ -1165,6 +1168,10 @@ checks it against one of these cases at the start of each run, and compares all 
    * - ``flow``
      - ring timing after a late block, six blocks taken with both outputs held, a waiting buffer keeps its
        configuration across an update
+
+The link unit testbench (``tb/unit/link_tb.sv``, run by ``tests/link_test.sh``) wires the APB unit, the link's core
+side and the coefficient store with ``apb_alive`` reaching the core 300 ps late, and pulses ``presetn`` alone after
+odd numbers of commits and swaps. The shadow words, the banks and STATUS must not change.
 
 Four mutants of the RTL survive the bench and change nothing at the ports. A read-data change of the coefficient RAM
 model during a write is never loaded, because a read and a write never meet on one bank. The other three touch clock
