@@ -218,14 +218,15 @@ load (route-13, `scripts/power.tcl`). Sign-off's figure at TT over the workload 
 
 ## Hand-off package
 
-From release 1.3, `make handoff` (also run by `make signoff`) writes the ECO'd layout's package to
-`build/jerez_bis/eco1/handoff/`, and `make package` writes release 1.2's to `build/jerez_bis/handoff/`. Each holds the GDS, the LEF abstract, Liberty at
+`make handoff` (also run by `make signoff`) writes the 1.1 GHz part's package to `build/jerez_bis/handoff/`, and
+`make grade-handoff` the grade's to `build/jerez_bis_1250/handoff/`. Each holds the GDS, the LEF abstract, Liberty at
 SS, TT and FF (each written in a session of its own, from constraints without a driving cell on the clocks), the gate
 netlist, the SPEF, self-contained SDC for `func` and `shift`, a power and drop summary read from the sign-off report
-and the power script, and doc/integration.rst. The SDC's reference registers for the port budgets are taken from the routed block by
-`flow/handoff_sdc.tcl`. The views in `views/` are release 1.2's, written by `flow/views.tcl` on route-13, with the
-base-layer digest of that layout in `views/base_layers`, and `views/eco1/` holds release 1.3's, written on route-15 (release 1.1 holds route-10's and route-11's, release 1.0.1
-route-8's and release 1.0 route-4's).
+and the power script, and doc/integration.rst. The SDC's reference registers for the port budgets are taken from the
+routed block by `flow/handoff_sdc.tcl`. The views in `views/` are route-17's, written by `flow/views.tcl`, with the
+base-layer digest of that layout in `views/base_layers`; `views/grade/` holds grade-2's. `views/eco1/` holds release
+1.3's ECO views (route-15), which only the ECO configuration reads. Release 1.3's views and digest are those of
+commit afc1008.
 
 ## Building
 
@@ -235,24 +236,23 @@ platform in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` on all three configurations (after `make eco1-source grade-source`), beside the flow through global placement, then the early sign-off run, the floorplan check, the database-order check, the spare report and the tests of the floorplan check, the spare report and the mask list; for the 1.25 GHz grade the output unit's testbench, the first-bin probe, synthesis and the constraint check with its test |
-| `make detail` | synthesis, floorplan, power grid, scan stitching, placement, repair and detailed placement |
-| `make final` / `make gds` | clock tree, global and detailed routing (about two hours on twelve threads), the hold ECO by cell swaps, fill, the final database and the GDS |
-| `make signoff` | every configuration from a clean checkout: release 1.2's stages with the hand-off views and ECO 1 (`make all eco1`), and beside them the grade (`make grade`); then `signoff run` on `signoff/jerez_bis.toml` (release 1.2) with the floorplan check and the base-layer comparison, on `signoff/jerez_bis_eco1.toml` (release 1.3) with the project's scripts on the ECO'd layout (`make eco1-checks`) and `make handoff`, and on `signoff/jerez_bis_1250.toml` (release 2.0) with `make grade-checks` and `make grade-handoff`; each check runs even after one fails, and the target fails at the end if any did |
-| `make eco1` | ECO 1 on the routed base: the base checked against `views/base_layers` (the build stops on any difference), the patched copy and its netlist, spares rewired, the ECO's nets routed with every other net held, the final database, GDS and views in `build/jerez_bis/eco1` |
-| `make eco1-checks` | the project's scripts on the ECO'd layout: clock report, scan shift, four-state reset and reset edges of the patched RTL, cell statistics and spare report with the taken list, power with the patched bench, the ECO'd GDS against release 1.2's digest (`make eco1-digest`) and the mask list (`make eco1-masks`) |
-| `make handoff` | the ECO'd layout's hand-off package and its two checks, after `make signoff`; `make package` writes release 1.2's |
-| `make digest` | the base-layer digest of the routed block in `build/jerez_bis/base_layers` (`make signoff` compares it with `views/base_layers`) |
-| `make grade` | the 1.25 GHz grade in `build/jerez_bis_1250`: its patched copy (`make grade-source`: ECO 1's copy with `grade/grade.patch`), its netlist (`make grade-synth`, `grade/synth.tcl`), release 1.2's stages on its own folder with `grade/func.sdc` and its own repair stage (`make grade-place`, `grade-grt`, `grade-route`, `grade-final`, `grade-gds`, on eight threads), and its views (`make grade-views`) |
+| `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` on the 1.1 GHz part and the grade (after `make eco1-source grade-source`), beside the flow through global placement, then the early sign-off run, the floorplan check, the database-order check, the spare report and the tests of the floorplan check and the spare report; the link unit testbench on both copies; for the 1.25 GHz grade the output unit's testbench, the first-bin probe, synthesis and the constraint check with its test |
+| `make eco1-source` | the copy of the sources with `eco/eco1.patch` in `build/jerez_bis/eco1/src`, and its design description for sign-off; the 1.1 GHz part and the grade are built from it |
+| `make detail` | synthesis of that copy, floorplan, power grid, scan stitching, placement, repair and detailed placement |
+| `make final` / `make gds` | clock tree, global and detailed routing (eight threads), the hold ECO by cell swaps, fill, the final database and the GDS |
+| `make signoff` | every configuration from a clean checkout: the 1.1 GHz part with its views (`make all`) and beside it the grade (`make grade`), eight threads each; then `signoff run` on `signoff/jerez_bis.toml` with `make checks` and `make handoff`, and on `signoff/jerez_bis_1250.toml` with `make grade-checks` and `make grade-handoff`; each check runs even after one fails, and the target fails at the end if any did |
+| `make checks` | the project's scripts on the 1.1 GHz part: floorplan check, clock report, scan shift, four-state reset and reset edges, cell statistics, power, spare report and the base-layer digest against `views/base_layers` |
+| `make handoff` | the 1.1 GHz part's hand-off package and its two checks, after its sign-off run |
+| `make digest` | the base-layer digest of the routed block in `build/jerez_bis/base_layers` |
+| `make grade` | the 1.25 GHz grade in `build/jerez_bis_1250`: its patched copy (`make grade-source`: ECO 1's copy with `grade/grade.patch`), its netlist (`make grade-synth`, `grade/synth.tcl`), the 1.1 GHz part's stages on its own folder with `grade/func.sdc` and its own repair stage (`make grade-place`, `grade-grt`, `grade-route`, `grade-final`, `grade-gds`, on eight threads), and its views (`make grade-views`) |
 | `make grade-handoff` | the grade's hand-off package in `build/jerez_bis_1250/handoff`, with the LEF and view checks, after its sign-off run (`GRADE_SIGNOFF_REPORT` names the report) |
 | `make grade-checks` | the project's scripts on the grade: floorplan check, clock report, scan shift, four-state reset, reset edges, cell statistics, power at 0.8 ns, spare report, the output unit's testbench, the first-bin probe and the grade's base-layer digest against `views/grade/base_layers` (`make grade-digest`) |
-| `make eco1-source` | the patched copy of the sources for ECO 1 (release 1.3) in `build/jerez_bis/eco1/src`, and its design description for sign-off |
-| `make picture` | the routed pictures with the spare islands highlighted, with and without the wires; `make eco1-picture` the ECO'd layout with the ECO's nets |
+| `make picture` | the routed pictures with the spare islands highlighted, with and without the wires |
 | `python3 model/jerez_model.py --selftest` | the reference model against numpy |
 | `python3 model/jerez_model.py --cases tests/cases` | writes the vector cases again |
 
 `build/` holds every generated file and can be a link to a cache folder. A stage reruns when the content of its inputs
-changes. Thread counts are pinned (`NUM_THREADS`, default 4; detailed routing uses `ROUTE_THREADS`, default 12).
+changes. Thread counts are pinned (`NUM_THREADS`, default 4; detailed routing uses `ROUTE_THREADS`, default 8).
 
 The project's own scripts cover what `signoff` does not measure: `scripts/cell_stats.tcl` (cells by unit, SLVT share,
 gated-flop share), `scripts/power.tcl` (full, partial and idle power at TT from bench activity, by unit and by clock network),
@@ -272,6 +272,9 @@ sink's insertion comes from, by kind of clock cell, and the hold misses after th
 `flow/spares_taken.txt` lists them) and `scripts/base_digest.sh` with `scripts/base_compare.sh` (the base-layer
 digest of a routed block and its comparison, layer by layer and instance by instance), and `scripts/mask_list.py`
 (the GDS layers that differ between two layouts, with the changed area on each, failing on any layer outside the
-allowed metal and via layers; `tests/mask_list_test.sh`). The ECO's own stages are in `eco/`: `eco/eco1_layout.py`
-(spare mapping and rewiring, routing of the ECO's nets with every other net held, and the corner check that it
-repeats on the final DEF), `eco/eco1_final.tcl`, `eco/eco1_design.py` and `eco/eco1_picture.tcl`.
+allowed metal and via layers; `tests/mask_list_test.sh`). `tests/link_test.sh` runs the link unit testbench
+(`tb/unit/link_tb.sv`) on a copy of the sources. ECO 1's layout stages (`eco/eco1_layout.mk`, `eco/eco1_layout.py`,
+`eco/eco1_final.tcl`, `eco/eco1_handoff.mk`, `eco/eco1_picture.tcl`), the mask list and `signoff/jerez_bis_eco1.toml`
+stay in the tree outside the build and CI: they build and check release 1.3 at commit afc1008 (tag release-1.3),
+where `make eco1`, `make eco1-checks` and `make handoff` run them. `eco/eco1_design.py` still writes the copy's
+design description.
