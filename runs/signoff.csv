@@ -1,18 +1,18 @@
 name,figure,value
 jerez_bis,bench_block_cycles,128
-jerez_bis,cell_area_um2,7754.45
+jerez_bis,cell_area_um2,7700.02
 jerez_bis,core_area_um2,20661.1
 jerez_bis,die_area_um2,21956.1
-jerez_bis,excepted_endpoints,1040
-jerez_bis,exceptions,16
-jerez_bis,hold_slack_ns,0.006361
-jerez_bis,max_delays_ns,0.909
+jerez_bis,excepted_endpoints,1042
+jerez_bis,exceptions,17
+jerez_bis,hold_slack_ns,0.007456
+jerez_bis,max_delays_ns,1.309
 jerez_bis,period_ns,0.909
-jerez_bis,power_mw,62.4021
-jerez_bis,setup_slack_ns,0.025931
-jerez_bis,synth_cells,44746
-jerez_bis,timed_endpoints,34939
-jerez_bis,wire_length_um,293039
+jerez_bis,power_mw,62.1593
+jerez_bis,setup_slack_ns,0.023665
+jerez_bis,synth_cells,44714
+jerez_bis,timed_endpoints,34943
+jerez_bis,wire_length_um,288196
 jerez_bis_1250,bench_block_cycles,128
 jerez_bis_1250,cell_area_um2,7816.79
 jerez_bis_1250,core_area_um2,20661.1
