@@ -1173,10 +1173,10 @@ The link unit testbench (``tb/unit/link_tb.sv``, run by ``tests/link_test.sh``) 
 side and the coefficient store with ``apb_alive`` reaching the core 300 ps late, and pulses ``presetn`` alone after
 odd numbers of commits and swaps. The shadow words, the banks and STATUS must not change.
 
-Four mutants of the RTL survive the bench and change nothing at the ports. A read-data change of the coefficient RAM
-model during a write is never loaded, because a read and a write never meet on one bank. The other three touch clock
-enables only: the lane 2 control gate without its clear term, the scheduler's busy term with an inverted fetch bit,
-and the scheduler's slot activity flag. They are listed here because no test at the ports can catch them.
+Three mutants of the RTL survive the bench and change nothing at the ports. A read-data change of the coefficient
+RAM model during a write is never loaded, because a read and a write never meet on one bank. The other two touch
+clock enables only: the lane 2 control gate without its clear term, and the scheduler's busy term with an inverted
+fetch bit. They are listed here because no test at the ports can catch them.
 
 RTL freeze
 ==========

@@ -338,6 +338,26 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - pass
      - 7,817 (cells)
      - 50,393
+   * - route-17 (the 1.1 GHz part from the ECO 1 copy with the repairs, runs/23)
+     - 3f6c13d
+     - sign-off (--record), SIGNOFF PASS
+     - +23.7
+     - 0
+     - +7.5
+     - 0 (global route)
+     - pass
+     - 7,700 (cells)
+     - 49,712
+   * - grade-2 (the grade from the repaired copy, runs/23)
+     - f68e975
+     - sign-off (--record), SIGNOFF FAIL (ir, 2.0011%)
+     - +13.1
+     - 0
+     - +4.1
+     - 0 (global route)
+     - pass
+     - 7,828 (cells)
+     - 50,697
 
 eco-1 was judged by signoff's logic, timing, layout and deck checks only: hold -2.8 ps on 2 endpoints, and LVS fails on
 four M2 shapes missing from its GDS (runs/05).
@@ -346,6 +366,6 @@ try-1 is recorded in runs/07, route-2 in runs/08, the tree trials in runs/09, ro
 the release run of route-4 in runs/12; route-5 and the routing trials p1 and g1 are in runs/13; the order and
 mirroring probes can-1 to can-5, build A, route-6 and trial g2 are in runs/14; route-7, the fresh build that passed sign-off, is in runs/15, and route-8 with the release run of release 1.0.1 in
 runs/16; the 1.1 clock trials a1 to a3, route-9 and route-10 are in runs/17, route-11 with the release run
-of release 1.1 in runs/18, route-12 in runs/19, route-13 and route-14 with the release run of release 1.2 in runs/20, and route-15 and route-16 with the release run of release 1.3 in runs/21. The 1.25 GHz grade's trials t1 to t3c and grade-1 are in runs/22.
+of release 1.1 in runs/18, route-12 in runs/19, route-13 and route-14 with the release run of release 1.2 in runs/20, and route-15 and route-16 with the release run of release 1.3 in runs/21. The 1.25 GHz grade's trials t1 to t3c and grade-1 are in runs/22, and route-17 and grade-2 in runs/23.
 Route-2's hold figure is after the scripted ECO (2 swaps), route-3's after 18 swaps, route-3b's after 58 and route-4's
 after 6, route-5's after 10, route-6's after 8.
