@@ -7,13 +7,47 @@ From release 1.2 it also carries 918 spare cells for later changes in the metal 
 1.3 takes 38 of them for ECO 1. This note is for the owner of the level above, and goes with the hand-off package that
 ``make handoff`` writes.
 
-Every figure names the run it comes from in the column "run" or beside it. Release 1.3 is release 1.2's layout with
-ECO 1, a functional change made in the metal and via layers alone, and its figures come from route-15 and route-16.
-Route-15 is the ECO built on release 1.2's layout (route-14's build) with the flow of commit 0a90cb8, from which the
-committed ECO views and record come. Route-16 is ``make signoff`` in one pass on a fresh clone of commit 06f87e5 with an
-empty build folder: it builds release 1.2's base, checks it against release 1.2's base-layer digest, applies the ECO
-and signs off both. The hand-off package that ``make handoff`` writes from release 1.3 on is the ECO'd layout's, in
-``build/jerez_bis/eco1/handoff``; ``make package`` writes release 1.2's.
+Every figure names the run it comes from in the column "run" or beside it. ``make handoff`` writes the 1.1 GHz
+part's package in ``build/jerez_bis/handoff``. Release 1.3 (tag release-1.3) is release 1.2's layout with ECO 1, a
+functional change made in the metal and via layers alone, and its figures come from route-15 and route-16.
+
+Release 1.4 (route-17, not yet released)
+========================================
+
+Release 1.4 repairs three faults of block start and of the APB link, which the interface now states as rules (Where
+requests meet, Resets, STATUS). The part is laid out again from release 1.2's sources with ECO 1's patch and the
+repairs, so its views replace release 1.3's. Route-17 is its first build (stage inputs of commit 3f6c13d), signed off
+with ``signoff/jerez_bis.toml`` (runs/23). It is not yet rebuilt by a clean ``make signoff``, so this section is for
+planning the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Route-17
+     - Route-13 (release 1.2)
+   * - LEF abstract
+     - release 1.2's, byte for byte
+     - release 1.1's, byte for byte
+   * - Mean clk arrival at the registers, SS / TT / FF
+     - 434.4 / 319.7 / 254.5 ps
+     - 438.8 / 327.7 / 264.0 ps
+   * - clk port skew at SS
+     - 19.0 ps
+     - 18.1 ps
+   * - Setup at SS, hold at FF
+     - +23.7 ps, +7.5 ps
+     - +25.9 ps, +6.4 ps
+   * - Power at TT over the workload's window (sign-off), cells with macro estimates
+     - 62.16 mW
+     - 62.40 mW
+   * - Static drop at full load
+     - 0.83% of VDD
+     - 0.89% of VDD
+
+The mean clk arrival moved by up to 9.5 ps, so a top must be balanced again to the new views. The sections below give
+release 1.2's figures, which hold for route-17 except where this table differs.
 
 The figures of release 1.2 come from route-13, from its sign-off run and the project's scripts after it, and from the
 hand-off checks on that database. Route-13 is the routed trial of the release 1.2 flow, built from the stage inputs of
