@@ -65,7 +65,9 @@ The grade is a second speed grade of the block, with ``clk`` at 0.800 ns (1.25 G
 function. It is a drop-in for the 1.1 GHz part: the same cell name, outline, keep-out, pins and LEF, and the same
 cycle behaviour at the ports. Its figures come from grade-1, the grade's first routed build, which passed sign-off
 with ``signoff/jerez_bis_1250.toml`` (runs/22). Grade-1 is not yet rebuilt by a clean ``make signoff``, and two of its
-aims are open (clock insertion and the partial-load ratio), so this section is for planning the top only.
+aims are open (clock insertion and the partial-load ratio), so this section is for planning the top only. The committed
+grade views are grade-2's, built from the repaired sources, which fails sign-off on the static drop (2.0011% of
+VDD, runs/23); its mean clk arrival at SS is 477.0 ps and its hold at FF +4.1 ps.
 
 .. list-table::
    :header-rows: 1
