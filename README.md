@@ -107,8 +107,8 @@ Closed (route-17 unless named):
   global placement with the early sign-off run, the floorplan check, the database-order check, the spare report and
   the tests of the floorplan check and spare report, the link unit testbench on both copies, and for the grade the
   output unit's testbench, the first-bin probe, synthesis and the constraint check with its test. It passed in
-  1,520 s at 879f7ed on a fresh clone with an empty HOME, with both layouts routing beside it; the later commits
-  change views, records and documents only.
+  1,175 s at 5998858 and in 1,520 s at 879f7ed (with both layouts routing beside it), each on a fresh clone with
+  an empty HOME.
 
 Open:
 - Release 1.4 (the 1.1 GHz part with the repairs): `make signoff` in one pass from a clean checkout, the `--release`
