@@ -370,9 +370,10 @@ Where requests meet
    * - Plain register access while the core is in reset
      - completes normally, as the registers live on the APB side
    * - Core reset while UPDATE or COMMIT waits
-     - the access ends with ``apb_slverr``, unless the core answered it at least three ``pclk`` cycles before ``rst_n``
-       fell, in which case it ends as the core answered it. When the reset ends it with ``apb_slverr``, whether the
-       core applied it is not defined, and software repeats it.
+     - the access ends with ``apb_slverr`` if ``rst_n`` falls before its third access cycle, as the core answered it
+       if ``rst_n`` falls after its third access cycle, and either way if ``rst_n`` falls in the third (at the rated
+       clocks). When the reset ends it with ``apb_slverr``, whether the core applied it is not defined, and software
+       repeats it.
    * - APB access while the APB side is in reset
      - held with ``apb_ready`` low, and completes once the reset has ended
    * - Ring read and write
@@ -417,7 +418,8 @@ The first APB access that completes without a wait state is therefore one captur
      - both sub-bands disabled until the link opens, then the published configuration
      - kept until the link opens again, then the defaults (both sub-bands disabled)
 
-When ``rst_n`` and ``presetn`` overlap, SELECT is C0, and the core takes it when the link opens.
+When ``rst_n`` and ``presetn`` overlap, SELECT is C0, and the core takes it when the link opens. A reset that falls
+after the other has ended but before CORE_READY is 1 again can also return SELECT to C0.
 
 A sample or bin taken in the two cycles before ``in_ready`` or ``outs_valid`` falls is lost with its block, which is why
 the distributor and the DAC-side blocks share ``rst_n``. After ``rst_n`` the first sample taken starts a block. A sample
