@@ -122,7 +122,7 @@ stats: $(BUILD)/1_synth.v
 	$(OPENROAD) scripts/cell_stats.tcl
 
 power: $(BUILD)/1_synth.v
-	$(OPENROAD) scripts/power.tcl
+	DESIGN_JSON=$(ECO1)/design.json $(OPENROAD) scripts/power.tcl
 
 # Base-layer digest of the routed block, which release 1.2 commits under views/base_layers
 digest: $(FINAL) $(BUILD)/jerez_bis.gds

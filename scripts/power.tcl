@@ -216,26 +216,38 @@ exec verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint
 set sim $sim_dir/power_sim
 
 # Runs
-# Each run is first played whole, and it must pass. The testbench prints the steady state of the two loaded
-# runs and the quiet period of the idle run, which give the window, cut to at most 2 us.
+# Each run is first played whole, and it must pass. The idle run's window is its quiet period, as the testbench prints
+# it, cut to at most 2 us. The two loaded runs are measured over one window that holds the same input blocks on the
+# same cycles in both, with input and output flowing throughout and no drain in either (scripts/power_window.py).
 set report [open $work_dir/power.txt w]
 set cells [get_cells *]
-foreach {run marker} {workload "steady state" partial "steady state" idle idle} {
+foreach run {workload partial idle} {
     set log [exec $sim +test=$run +period_ns=$period_ns 2>@1]
+    set file [open $work_dir/$run.whole.log w]
+    puts $file $log
+    close $file
     set lines [lsearch -all -inline -not -regexp [split [string trim $log] "\n"] {^- }]
     if {[lindex $lines end] ne "BENCH PASS"} {
         error "run $run does not pass on $netlist"
     }
-    set found_from [regexp "$marker from (\\d+) ns" $log -> from]
-    set found_to [regexp "$marker (?:from \\d+ ns )?to (\\d+) ns" $log -> to]
-    if {!$found_from || !$found_to} {
-        error "run $run prints no window for '$marker'"
-    }
-    set start $from
-    set end [expr {min($to, $start + 2000)}]
-    if {$end - $start < 500} {
-        error "run $run has a window of [expr {$end - $start}] ns only"
-    }
+}
+set file [open $work_dir/idle.whole.log]
+set log [read $file]
+close $file
+if {![regexp {idle from (\d+) ns} $log -> from] || ![regexp {idle (?:from \d+ ns )?to (\d+) ns} $log -> to]} {
+    error "run idle prints no window for 'idle'"
+}
+set window(idle) [list $from [expr {min($to, $from + 2000)}]]
+if {[lindex $window(idle) 1] - [lindex $window(idle) 0] < 500} {
+    error "run idle has a window of [expr {[lindex $window(idle) 1] - [lindex $window(idle) 0]}] ns only"
+}
+lassign [exec python3 scripts/power_window.py $period_ns $work_dir/workload.whole.log $work_dir/partial.whole.log] \
+    start end first_block last_block
+set window(workload) [list $start $end]
+set window(partial) [list $start $end]
+
+foreach run {workload partial idle} {
+    lassign $window($run) start end
     set vcd $work_dir/$run.vcd
     exec $sim +test=$run +period_ns=$period_ns +vcd=$vcd +from_ns=$start +to_ns=$end > $work_dir/$run.log 2>@1
     read_vcd -scope power_dump/tb/dut $vcd
@@ -262,6 +274,7 @@ foreach {run marker} {workload "steady state" partial "steady state" idle idle} 
 }
 
 # Ratios
+puts $report "workload and partial windows hold input blocks $first_block to $last_block of both runs"
 set idle_ratio [expr {$power(idle) / $power(workload)}]
 set partial_ratio [expr {$power(partial) / $power(workload)}]
 puts $report [format "idle    %5.1f%% of full load (limit 15%%)" [expr {100 * $idle_ratio}]]
