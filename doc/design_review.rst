@@ -84,7 +84,9 @@ and the metal-only change that follows them have a table of their own at the end
      - With one sub-band off only the lanes fall to a quarter, so partial load comes to about 62.6% against 60%.
      - A disabled sub-band's banks are not written and its coefficient words not read, unused bins stay off the bin
        bus, and cross-tap operands hold. What does not scale must stay at or below 38%.
-     - Power script on the synthesized, placed and routed netlists, in the run records
+     - Power script on the synthesized, placed and routed netlists, in the run records. Open: with both loaded runs
+       measured over the same input blocks on the same cycles, route-17 reads 61.5% (runs/24); what does not scale
+       is about 33% of full load, within its budget, and the part that scales keeps more than the plan counts.
    * - R11
      - m
      - Latency was counted to an internal register. The FIFO and port register add two cycles, leaving one spare, not
@@ -385,7 +387,8 @@ and the project as released in 1.3. Findings G1 to G9 and where each is covered:
      - The power script runs beside timing on every trial, and FFT changes that add no switching come first.
      - ``scripts/power.tcl`` on each trial's placed database and on grade-1 (runs/22). What does not scale with
        load stays within 0.3 mW of release 1.3 scaled to 1.25 GHz, but the partial-load ratio is 62.5%, open: the
-       bench's windows at 0.800 ns give release 1.2's own layout 61.9%.
+       bench's windows at 0.800 ns give release 1.2's own layout 61.9%. Over the same input blocks on the same cycles
+       grade-2 reads 62.4% (runs/24).
    * - G4
      - S
      - A placement gate of -40 ps accepts trials that can't close, since release 1.2 lost about 123 ps from

@@ -42,6 +42,10 @@ planning the top.
    * - Power at TT over the workload's window (sign-off), cells with macro estimates
      - 62.16 mW
      - 62.40 mW
+   * - Cell power at TT, full / partial / idle, both loaded runs over the same input blocks on the same cycles
+       (power script, runs/24)
+     - 34.03 / 20.92 / 1.53 mW: partial 61.5%, above the 60% limit
+     - not measured so
    * - Static drop at full load
      - 0.83% of VDD
      - 0.89% of VDD
@@ -95,8 +99,9 @@ VDD, runs/23); its mean clk arrival at SS is 477.0 ps and its hold at FF +4.1 ps
      - release 1.2's
      - release 1.2's, byte for byte
    * - Cell power at TT, full / partial / idle
-     - 34.03 / 19.99 / 1.56 mW (route-16)
-     - 36.15 / 22.61 / 1.78 mW
+     - 34.03 / 19.99 / 1.56 mW (route-16, first 2 us of each loaded run's steady state)
+     - 36.15 / 22.61 / 1.78 mW (first 2 us of each loaded run's steady state); grade-2 over the same input blocks on
+       the same cycles: 38.32 / 23.90 / 1.92 mW, partial 62.4% (runs/24)
    * - Static drop at full load, VDD / VSS
      - 0.89% / 1.05% (route-13)
      - 1.50% / 1.20%
@@ -857,9 +862,11 @@ simulation of the route-13 netlist, with no mismatch over 9,683 bits (``scripts/
 Power
 =====
 
-Power is at TT with bench activity. Cell figures come from the power script on the routed netlist, which takes a
-steady-state window of each run (5,276 to 7,276 ns at full load on route-13). The macros have typical-only Liberty,
-so every figure that includes them is an estimate.
+Power is at TT with bench activity. The cell figures of this section come from release 1.2's power script on the
+routed netlist, which took the first 2 us of each run's steady state (5,276 to 7,276 ns at full load on route-13).
+That window holds more of the partial run's drain than of the full-load run's, so it reads the partial-load ratio
+low; the power script now measures both loaded runs over the same input blocks on the same cycles, and route-17
+reads 61.5% so (runs/24). The macros have typical-only Liberty, so every figure that includes them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -886,7 +893,8 @@ so every figure that includes them is an estimate.
      - 2.47 mW
      - route-13, ``scripts/power.tcl``
 
-Idle is 4.6% of full load in the cells, within its 15% limit, and partial load 58.8%, within its 60% limit. The
+Idle is 4.6% of full load in the cells, within its 15% limit. Partial load reads 58.8% over these windows, which does
+not show the 60% limit met (see above). The
 spare cells draw 0.0012 mW of leakage at each load (route-13, ``scripts/power.tcl``). Sign-off's own figure for the
 workload run's steady state at full load (5,300 to 7,450 ns), macros included, is 62.40 mW (estimate), of which
 29.18 mW is the macros and 0.97 mW leakage (route-13, sign-off). Release 1.1's sign-off figure of 34.37 mW (route-11)

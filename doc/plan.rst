@@ -443,7 +443,9 @@ one sub-band disabled the lanes work a quarter of the cycles, and bank writes, c
 outputs work half. If c is the share of full-load power that does not scale (ring, FFT, the clock above the unit gates,
 APB and leakage), and a is the lanes' share, the partial-load ratio is c + a/4 + (1 - a - c)/2. With c at its budget of
 0.38 this is 0.69 - a/4, which meets the 60% limit when the lanes take at least 36% of full-load power. These figures
-are checked on the synthesized, placed and routed netlists with the power script.
+are checked on the synthesized, placed and routed netlists with the power script, which measures the full and the
+partial run over one window that holds the same input blocks on the same cycles in both, with input and output
+flowing and no drain in either.
 
 Configuration and crossing
 ==========================
@@ -1098,9 +1100,11 @@ rate, so 12 are spare.
 Power that does not scale with load
 -----------------------------------
 
-The partial-load ratio of release 1.2 is 58.8%. The FFT, which is about 35% of full load and runs at full rate with
-one sub-band, the ring, the clock above the unit gates, registers clocked every cycle and leakage make the power that
-stays at partial load, so about 1.2 mW of it can be added at 1.25 GHz before the ratio passes 60%. Dynamic power rises
+The partial-load ratio of release 1.2 is 58.8% over the first 2 us of each loaded run's steady state, a window that
+reads it low (route-17 reads 59.2% there and 61.5% over the same input blocks on the same cycles). The FFT, which is
+about 35% of full load and runs at full rate with one sub-band, the ring, the clock above the unit gates, registers
+clocked every cycle and leakage make the power that stays at partial load, so about 1.2 mW of it can be added at
+1.25 GHz before the ratio passes 60% by the earlier window. Dynamic power rises
 with the clock by 13.6%. The aim is energy per block within 5% of release 1.2's (cell power at full load and TT at
 most 40.5 mW against 34.0 mW) with idle and partial load within 15% and 60% of full load. The grade's changes add
 no switching to the FFT (the twiddle compression replaces a sum of four by a sum of two), and their registers (the

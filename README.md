@@ -15,7 +15,8 @@ doc/design_review.rst, and doc/integration.rst is the note for the level above.
 
 ## Status
 
-Figures below are from commit 5129764 and the runs it names; later commits change only documents.
+Figures below come from the runs they name: route-17 and grade-2 (runs/23), and for power the script of commit
+66e46df on both routed databases (runs/24). Later commits change only documents.
 
 The 1.1 GHz part's next release, 1.4, repairs three faults of block start and of the APB link (design review L1 to
 L3): a block whose FFT start met a disabling update was lost, SELECT could end apart from the core's bank after
@@ -24,10 +25,12 @@ release 1.3's RTL and passes now (`+test=idle`, `+test=apb_reset`, `tests/link_t
 from release 1.2's sources with `eco/eco1.patch` and the repairs, so the symmetric saturation is synthesized rather
 than made in metal. Route-17, its first build (stage inputs of 3f6c13d), ended `signoff run signoff/jerez_bis.toml
 --record` with `SIGNOFF PASS jerez_bis: 30 passed; not applicable: frozen, antenna, levels, record`: setup +23.7 ps at
-SS, hold +7.5 ps at FF, clk port skew 19.0 ps, drop 0.83%, the LEF byte for byte release 1.2's, and every project
-script passed (`make checks`), with partial load at 59.2% and idle at 4.5% of full load. Its views, base-layer digest
-and record are committed (runs/23). Release 1.4 is not tagged: `make signoff` in one pass from a clean checkout and
-the `--release` run are not yet run, and the integration notes give release 1.2's figures apart from their summary.
+SS, hold +7.5 ps at FF, clk port skew 19.0 ps, drop 0.83%, and the LEF byte for byte release 1.2's. Its views,
+base-layer digest and record are committed (runs/23). Route-17 misses the partial-load limit: with both loaded runs
+measured over the same input blocks on the same cycles, partial load is 61.5% of full load against 60% (idle 4.5%),
+so `make checks` fails on the power script, and every other project script passes (runs/24). Release 1.4 is not
+tagged: `make signoff` in one pass from a clean checkout and the `--release` run are not yet run, and the integration
+notes give release 1.2's figures apart from their summary.
 
 Release 2.0, the 1.25 GHz grade (`clk` at 0.800 ns at SS, a drop-in for the 1.1 GHz part), is in progress and not
 released. Its sources are the part's copy with `grade/grade.patch` (a registered ready with two port registers and 18
@@ -35,7 +38,7 @@ credits, one more lane-sum edge, the twiddle sums compressed), with its own cons
 stage in `grade/` and `signoff/jerez_bis_1250.toml`. Grade-2, built from the repaired copy (stage inputs of f68e975),
 ended `SIGNOFF FAIL jerez_bis_1250: 29 passed; failed: ir`: the static drop on VDD is 2.0011% against 2% at
 `coef.word[58]` (grade-1 read 1.50%), not yet traced. Setup is +13.1 ps at SS, hold +4.1 ps at FF (the top takes 5),
-clk port skew 26.0 ps, and the LEF is release 1.2's byte for byte. Partial load is 62.7% of full load against 60%,
+clk port skew 26.0 ps, and the LEF is release 1.2's byte for byte. Partial load is 62.4% of full load against 60%,
 and the latest clk register sink at SS is 502 ps against the aim of 500 (skew 53 ps). These four stand in
 `signoff/pending`. `make grade-checks` passed every other script.
 
@@ -92,8 +95,8 @@ Closed (route-17 unless named):
   block-start and link faults of release 1.3 fail their tests on release 1.3's RTL and pass now (runs/23).
 - Setup and hold in both modes at SS, TT and FF on extracted parasitics with 5% OCV: setup +23.7 ps, hold +7.5 ps at
   FF, which keeps the 5 ps that the top's flat timing takes from a block.
-- Power: partial load 59.2% and idle 4.5% of full load at TT (limits 60% and 15%), cell power 33.740 / 19.959 /
-  1.526 mW (`scripts/power.tcl`).
+- Idle power: 4.5% of full load at TT (limit 15%); cell power 34.029 / 20.919 / 1.526 mW at full, partial and idle
+  load (`scripts/power.tcl`, runs/24).
 - Slew, capacitance and fanout; clock slew; clk port skew 19.0 ps at SS; static drop at full load 0.83% of VDD;
   routing, DRC, LVS (ASAP7 stock-block rules), grid, macros, placement, crossings, constraints, exceptions and the
   outline (21,956 um2, goal 21,500 to 22,100).
@@ -101,8 +104,9 @@ Closed (route-17 unless named):
   in `make checks` and on the placed database in CI, seen to fail on 12 bad copies).
 - The project's own checks (`make checks`): scan shift through all eight chains (9,666 bits, no mismatch), the
   four-state reset simulation, the SRAM clock edges during a core reset (at most two a bank, on the RTL), the clock
-  report, SLVT share 0.9%, gated flops 98.5%, both power ratios, the floorplan check, the spare report and the
-  base-layer comparison with `views/base_layers`. `make handoff` built route-17's package.
+  report, SLVT share 0.9%, gated flops 98.5%, the idle ratio, the floorplan check, the spare report and the
+  base-layer comparison with `views/base_layers` pass; the power script fails on the partial-load ratio (Open).
+  `make handoff` built route-17's package.
 - CI (`.ci/run`) runs lock, design, bench, coverage and mutants on the part's copy and the grade's, the flow through
   global placement with the early sign-off run, the floorplan check, the database-order check, the spare report and
   the tests of the floorplan check and spare report, the link unit testbench on both copies, and for the grade the
@@ -114,14 +118,15 @@ Open:
 - Release 1.4 (the 1.1 GHz part with the repairs): `make signoff` in one pass from a clean checkout, the `--release`
   run and the tag are not run. The clk skew over the registers at SS is 65.5 ps against release 1.1's aim of 60
   (latest sink 468.5 ps, aim 500). The integration notes give release 1.2's figures except for route-17's summary.
+- Partial load on the 1.1 GHz part: 61.5% of full load at TT on route-17 against the 60% limit, with both loaded
+  runs measured over the same input blocks on the same cycles (runs/24); `make checks`, and with it `make signoff`,
+  fail on the power script. The FFT, which runs at full rate with one sub-band, is 27.4 points of it. Reaching 60%
+  at the same full-load power needs 0.50 mW less at partial load, or 1.26 mW less of power that runs at both loads.
+  No change to the RTL, constraints or flow against it was tried. It stands in `signoff/pending`.
 - Release 2.0 (the 1.25 GHz grade): grade-2 fails sign-off on the static drop (2.0011% of VDD against 2%, at
-  `coef.word[58]`), not yet traced. Partial load is 62.7% against 60%, the latest clk register sink 502 ps against
+  `coef.word[58]`), not yet traced. Partial load is 62.4% against 60%, the latest clk register sink 502 ps against
   500, and hold at FF +4.1 ps against the 5 ps that a top takes. The four stand in `signoff/pending`. The FFT, about
-  38 points of the ratio, runs at full rate with one sub-band (runs/22, runs/23).
-- The power script's window (the first 2 us of each loaded run's steady state) holds different parts of the full and
-  partial runs. On the synthesized netlists a window of the same input blocks on the same cycles reads 2.1 points
-  higher at 0.909 ns and 0.6 lower at 0.8 ns, so route-17's 59.2% may be near 61% on equal data. It was not measured
-  on a routed database, and the script's rule is unchanged (runs/23).
+  27 points of the ratio, runs at full rate with one sub-band (runs/23, runs/24).
 - The bench's twelve runs took 2.80 s of the 3 s budget in CI with the layouts routing beside it (2.43 s in
   route-17's sign-off run), since the idle and APB reset runs now simulate 12 and 18 us.
 - The apb_reset run can't show the SELECT fault at 0.800 ns, where the swap reaches STATUS before the unit reset ends.
@@ -152,8 +157,8 @@ Open:
 | Outline | 21,500 to 22,100 um2 | 21,956 um2, core 181.764 x 113.670 um | route-17, sign-off goals |
 | SLVT share | at most 32% | 0.9% (433 of 49,442 cells) | route-17, `scripts/cell_stats.tcl` |
 | Flops behind clock gates | at least 90% | 98.5% (7,942 of 8,060) | route-17, `scripts/cell_stats.tcl` |
-| Idle power / full load (TT) | at most 15% | 4.5% (1.526 of 33.740 mW) | route-17, `scripts/power.tcl` |
-| Partial load / full load (TT) | at most 60% | 59.2% (19.959 of 33.740 mW); see Open on the window | route-17, `scripts/power.tcl` |
+| Idle power / full load (TT) | at most 15% | 4.5% (1.526 of 34.029 mW) | route-17, `scripts/power.tcl` at 66e46df |
+| Partial load / full load (TT) | at most 60% | 61.5% (20.919 of 34.029 mW, same input blocks on the same cycles; missed, open) | route-17, `scripts/power.tcl` at 66e46df |
 | Spare cells | 1 to 2% of the cell area, tied, unread, fixed | 918 cells, 121.2 um2 (1.60%), largest distance 22.2 um | route-17, `scripts/spare_report.tcl` |
 | Static IR drop at full load | 2% per rail | 0.83% VDD (5.8 mV) | route-17, sign-off |
 | Slew, capacitance, fanout; DRC, LVS; router markers | Liberty and 0.32 ns; stock block's; none | met; pass, pass; 0 | route-17, sign-off |
@@ -162,7 +167,7 @@ Open:
 | 1.25 GHz grade: port skew, clk | 40 ps | 26.0 ps at SS | grade-2, sign-off |
 | 1.25 GHz grade: static drop | 2% per rail | 2.0011% VDD (fails, open) | grade-2, sign-off |
 | 1.25 GHz grade: clk at SS | at most 500 ps and 60 ps | 449 to 502 ps, skew 53 ps (missed, open) | grade-2, `scripts/clock_report.tcl` |
-| 1.25 GHz grade: cell power at TT | full at most 40.5 mW; idle 15%, partial 60% of full | 36.350 mW; 5.3%; 62.7% (missed, open) | grade-2, `scripts/power.tcl` |
+| 1.25 GHz grade: cell power at TT | full at most 40.5 mW; idle 15%, partial 60% of full | 38.323 mW; 5.0%; 62.4% (missed, open) | grade-2, `scripts/power.tcl` at 66e46df |
 | 1.25 GHz grade: first bin, block rate | 11 cycles; 128 cycles a block | 9; 128 | `tests/first_bin_probe.sh`, sign-off bench |
 | 1.25 GHz grade: LEF | release 1.2's | byte for byte | grade-2 |
 
