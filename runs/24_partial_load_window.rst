@@ -47,6 +47,11 @@ Each run took 10 to 14 minutes. Every bench run passed on every netlist.
      - 55.8%
      - 57.9%
 
+The commands of ``make checks`` and ``make grade-checks`` were then run again on the same two databases at commit
+52410b5: every script passed but the power script, which failed on the partial-load ratio with the figures above to
+the last digit (floorplan, clock report, scan shift with 9,666 and 9,867 bits, four-state reset, reset edges, cell
+statistics, spare report, base-layer comparison; on the grade also the output testbench and the first-bin probe).
+
 Idle is unchanged: 4.5% of full load on route-17 (1.526 mW) and 5.0% on grade-2 (1.922 mW, against the new full-load
 figure). The earlier figures of the synthesized netlist come from a scratch copy of the script with the earlier rule
 (runs/23); the routed ones are the earlier script's own reports.
