@@ -62,7 +62,9 @@ Result
 The 60% limit is missed on both layouts: 61.5% on the 1.1 GHz part (route-17) and 62.4% on the 1.25 GHz grade
 (grade-2). ``make checks`` and ``make grade-checks`` now fail on the power script. To reach 60% at the same full-load
 power, route-17 needs 0.50 mW less at partial load alone, or 1.26 mW less of power that runs at both loads; grade-2
-needs 0.90 mW or 2.26 mW. No change to the RTL, constraints or flow against it was tried.
+needs 0.90 mW or 2.26 mW. No change to the RTL, constraints or flow against it was tried. Two usual savings in a
+streaming FFT are already in its RTL: the feedback delay lines of 8 words or more are register files with a clock gate
+on each word, and each twiddle multiplier bypasses index 0 with its operand registers held.
 
 Where the partial-load power goes on route-17 (same window, mW at full and partial load):
 
