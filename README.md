@@ -109,10 +109,9 @@ Closed (route-17 unless named):
   `make handoff` built route-17's package.
 - CI (`.ci/run`) runs lock, design, bench, coverage and mutants on the part's copy and the grade's, the flow through
   global placement with the early sign-off run, the floorplan check, the database-order check, the spare report and
-  the tests of the floorplan check and spare report, the link unit testbench on both copies, and for the grade the
-  output unit's testbench, the first-bin probe, synthesis and the constraint check with its test. It passed in
-  1,175 s at 5998858 and in 1,520 s at 879f7ed (with both layouts routing beside it), each on a fresh clone with
-  an empty HOME.
+  the tests of the floorplan check and spare report, the link unit testbench on both copies, the power script's
+  window test, and for the grade the output unit's testbench, the first-bin probe, synthesis and the constraint check
+  with its test. It passed in 1,192 s at d366213 on a fresh clone with an empty HOME.
 
 Open:
 - Release 1.4 (the 1.1 GHz part with the repairs): `make signoff` in one pass from a clean checkout, the `--release`
@@ -195,7 +194,7 @@ platform in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` on the 1.1 GHz part and the grade (after `make eco1-source grade-source`), beside the flow through global placement, then the early sign-off run, the floorplan check, the database-order check, the spare report and the tests of the floorplan check and the spare report; the link unit testbench on both copies; for the 1.25 GHz grade the output unit's testbench, the first-bin probe, synthesis and the constraint check with its test |
+| `.ci/run` | the test command of CI: lock, design, bench, coverage and mutants in `signoff` on the 1.1 GHz part and the grade (after `make eco1-source grade-source`), beside the flow through global placement, then the early sign-off run, the floorplan check, the database-order check, the spare report and the tests of the floorplan check and the spare report; the link unit testbench on both copies; the power script's window test; for the 1.25 GHz grade the output unit's testbench, the first-bin probe, synthesis and the constraint check with its test |
 | `make eco1-source` | the copy of the sources with `eco/eco1.patch` in `build/jerez_bis/eco1/src`, and its design description for sign-off; the 1.1 GHz part and the grade are built from it |
 | `make detail` | synthesis of that copy, floorplan, power grid, scan stitching, placement, repair and detailed placement |
 | `make final` / `make gds` | clock tree, global and detailed routing (eight threads), the hold ECO by cell swaps, fill, the final database and the GDS |
